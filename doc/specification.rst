@@ -1,0 +1,236 @@
+Salzburg-DE specification
+=========================
+
+Salzburg-DE estimates axial tissue displacement for shear-wave elastography.
+It takes complex baseband lines, correlates each tracking line with its
+reference line in 16-sample windows, and searches for the lag at which the
+correlation phase, corrected by the carrier term, is zero. It is one flat block
+`salzburg_de` in IHP SG13G2, clocked at 160 MHz (6.25 ns) at the slow corner
+(1.08 V, 125 C). The ports, registers and stream formats are given in the
+interface description.
+
+The search follows the windowed cross-correlation of replicated processing
+modules in "An adaptive embedded architecture for real-time particle image
+velocimetry algorithms" (Aubert, Bochard, Fresse), sections 2 and 3, with the
+spatial correlation plane replaced by a phase-zero search on complex
+baseband data.
+
+Units
+-----
+
+=======================  ==========================================================
+Module                   Function
+=======================  ==========================================================
+`salzburg_de`            top level, generate loop over `ENGINES` engines
+`ingest`                 frames lines, checks their length, broadcasts references,
+                         deals tracking lines, assigns line tags
+`engine`                 one window in flight, with the units below
+`line_store`             reference and frame banks, ping-pong halves, write buffer,
+                         access arbitration
+`tap_store`              tap bank and its APB write and read-back port
+`interpolator`           four-tap polyphase filter on I and Q
+`correlator`             complex multiply-accumulate over 16 samples
+`cordic`                 vectoring CORDIC, two iterations a cycle
+`lag_update`             carrier term, phase-to-lag gain, clamp, convergence
+`search_control`         passes, windows and lines of one engine
+`result_buffer`          eight results (one line) of one engine
+`result_merge`           drains the result buffers in dealing order
+`apb_bridge`             APB slave on `pclk`, request and acknowledge to `clk`
+`control_registers`      configuration, status, identity and tap access on `clk`
+`bist_access`            BIST sequencing and the pipeline to every SRAM's BIST pins
+`pass_through`           two register stages for the beamformer bus
+`sram_256x32`            wrapper of `RM_IHPSG13_1P_256x32_c2_bm_bist`
+`sram_64x64`             wrapper of `RM_IHPSG13_1P_64x64_c2_bm_bist`
+`clock_gate`             wrapper of `sg13g2_slgcp_1`
+`sync_cell`              two-flop synchronizer
+`reset_sync`             reset synchronizer, asynchronous assert, synchronous release
+=======================  ==========================================================
+
+Number formats
+--------------
+
+=================  ===============================================================
+Quantity           Format
+=================  ===============================================================
+sample             I and Q, 16-bit two's complement
+tap                16-bit two's complement, 14 fractional bits
+lag L              16-bit two's complement, 10 fractional bits (+-32 samples)
+angle              16-bit binary angle, 65536 units a turn, two's complement
+`THETA`            unsigned binary angle per sample
+`GAIN`             unsigned, lag units (1/1024 sample) per angle unit, times 4096
+`THRESHOLD`        unsigned binary angle
+`LIMIT`            unsigned lag, 10 fractional bits
+`FLOOR`            unsigned exponent, 0 to 63
+=================  ===============================================================
+
+For a carrier phase per sample of θ angle units, the gain that moves the lag
+onto the zero of the phase in one pass is `GAIN` = 2^22 / θ, rounded.
+
+Search arithmetic
+-----------------
+
+This section is bit-exact. The reference model implements it line by line,
+and the RTL must give the same results. `>>>` is an arithmetic shift right
+(rounding toward minus infinity). All sums are exact.
+
+A line holds samples x(0) to x(127). Samples outside the line read as zero.
+A window w (0 to 7) covers samples b = 16w to b + 15.
+
+**Lag split.** The integer part is n = L >>> 10 and the tap phase is
+p = L[9:4], the top six fractional bits.
+
+**Interpolation.** With t_j the four taps of phase p, for k = 0 to 15:
+
+.. code-block:: none
+
+   acc = sum over j = 0..3 of t_j * x(b + k + n + j - 1)     (I and Q apart)
+   y(k) = saturate16((acc + 8192) >>> 14)
+
+A pass therefore reads the 19 frame samples b + n - 1 to b + n + 17.
+
+**Correlation.** With r(k) the reference sample b + k, over k = 0 to 15:
+
+.. code-block:: none
+
+   re = sum of (y_I(k) * r_I(k) + y_Q(k) * r_Q(k))
+   im = sum of (y_Q(k) * r_I(k) - y_I(k) * r_Q(k))
+
+This is C = sum of y(k) * conj(r(k)). Both sums fit 38-bit signed registers.
+
+**Floor and normalization.** With mag(v) = v for v >= 0 and ~v (bitwise
+inverse) otherwise, m = mag(re) | mag(im):
+
+* If m >>> `FLOOR` is 0, the correlation is below the floor. The window ends
+  at once with the lag unchanged, converged = 0 and low = 1.
+* Otherwise s = max(0, h - 16), where h is the index of the highest 1 bit of
+  m, and x0 = re >>> s, y0 = im >>> s. Both lie in [-2^17, 2^17).
+
+With `FLOOR` = 0 only a sum of exactly zero is below the floor.
+
+**Carrier term.** c = ((`THETA` * L) >>> 10) mod 2^16, with `THETA` unsigned
+and L signed.
+
+**CORDIC.** x and y are 20-bit signed, z a 16-bit angle, all arithmetic on z
+modulo 2^16.
+
+.. code-block:: none
+
+   if x0 < 0:  x = -x0, y = -y0, z = c + 32768
+   else:       x = x0,  y = y0,  z = c
+   for i = 0 .. 11:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A(i)
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A(i)
+   phase = z, read as signed
+
+with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5 (the
+arctangent of 2^-i in angle units, rounded). Both updates of one iteration
+use the x and y from before it. The phase is arg C + θL, wrapped to
+[-32768, 32767].
+
+**Lag update.**
+
+.. code-block:: none
+
+   step = (GAIN * phase) >>> 12
+   next = clamp(L - step, -LIMIT, +LIMIT)
+   converged = |phase| < THRESHOLD       (|-32768| = 32768)
+
+**Search.** The first window of a line starts at L = 0, and every later
+window starts at the final lag of the window before it. A pass computes the
+phase at the window's current lag L. A window ends after the pass in which
+converged = 1 or after its fourth pass, with the final lag `next`, the pass
+count and the converged flag of that pass. A window that ends below the floor
+keeps the lag L of that pass.
+
+**Sign convention.** A frame that is the reference delayed by τ samples,
+demodulated with a carrier of θ a sample, carries the baseband phase -θτ. The
+correlation at lag L then has arg C = -θτ and phase = θ(L - τ), so the update
+moves L to τ. A frame delayed by +0.25 sample therefore returns +0.25 (256).
+
+Engine pipeline
+---------------
+
+An engine keeps one window in flight. A pass reads the tap word of phase p
+once, reads 19 frame samples one a cycle, filters them, and correlates the 16
+results with the 16 reference samples as they arrive. The loop from the last
+correlator product of a pass to the first interpolated sample of the next
+pass is the search loop, and its length sets the throughput.
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+final accumulation after the last product            2
+normalization shift and floor detection              1
+CORDIC, 12 iterations at two a cycle                 6
+lag step and lag add, two stages                     2
+clamp and decision                                   1
+frame and tap address to the SRAM                    1
+SRAM read into the output register                   1
+three more reads to fill the four taps               3
+multiply (two stages), sum and round                 4
+**search loop**                                      **21**
+===================================================  ======
+
+A pass then lasts the loop, the correlator's two-stage product and 15 more
+products: 21 + 2 + 15 = 38 cycles, within the 40 that four passes in 160
+cycles allow. The loop budget is at most 24 cycles, and at most 23 with a
+two-stage correlator multiply. The RTL asserts that no window takes more than
+160 cycles.
+
+A window of four passes takes 152 cycles, so `ENGINES` engines give one
+estimate every 160 / `ENGINES` cycles or better in a sustained workload in
+which every window takes four passes.
+
+**CORDIC in one cycle budget.** One 20-bit iteration maps to about 3.2 ns
+of logic at the slow corner, two chained ones to about 6.1 ns, against about
+5.1 ns usable. Each cycle therefore does one carry-propagate addition: the
+first iteration of the pair is completed, and the second is formed for both
+directions in carry-save form and selected by the sign of the first.
+
+Memories
+--------
+
+=========  ==================================  ======  ==============================
+Bank       Macro                               Count   Contents
+=========  ==================================  ======  ==============================
+reference  `RM_IHPSG13_1P_256x32_c2_bm_bist`   1 each  two reference lines, one
+                                                       sample a word
+frame      `RM_IHPSG13_1P_256x32_c2_bm_bist`   1 each  two tracking lines
+taps       `RM_IHPSG13_1P_64x64_c2_bm_bist`    1 each  64 phases of four taps
+=========  ==================================  ======  ==============================
+
+Half h of a 256x32 bank holds sample m of its line at address 128h + m. Each
+bank is single ported. Search reads take priority. Line writes wait in the
+engine's write buffer (one sample a cycle into the bank), and tap writes from
+APB wait for a free cycle. Every `A_DOUT` goes straight into a register. The
+`A_DLY` pins are tied to 1.
+
+Clocking, resets and test
+-------------------------
+
+The APB bridge is the only clock-domain crossing. A request level with its
+address, data and direction held stable crosses to `clk` through a
+`sync_cell`. The core copies the held fields when it accepts the request,
+performs the access and raises an acknowledge level that crosses back
+through a `sync_cell`. The `pclk` holding registers have no reset.
+
+`rst_n` is synchronized to `clk` by a `reset_sync`, and also to `pclk` by a
+second `reset_sync` whose output passes through a `sync_cell` on `pclk`
+before any bridge logic reads it, so that every bridge register sees the
+core reset on the same `pclk` edge. A core reset, however short, holds that
+indication for at least two `pclk` cycles. While it is set, the bridge ends
+every access with `apb_slverr`. After its own reset the core accepts a
+request only once it has seen the request low, so an access already
+answered with `apb_slverr` is never performed late.
+
+The pass-through stages have no reset. Clock gates (`sg13g2_slgcp_1`,
+opened by `test_mode`) gate each engine while it is idle with no pending
+line or tap write, the pass-through data stages on their valid, and the
+write buffers. In `test_mode` the reset synchronizers are bypassed, and
+every SRAM enable is held low while `scan_en` is 1.
+
+Floorplan
+---------
+
+The outline, utilization and placement rules are derived in the floorplan
+section of the flow and recorded there after trial synthesis.
