@@ -105,7 +105,8 @@ inverse) otherwise, m = mag(re) | mag(im):
 * Otherwise s = max(0, h - 16), where h is the index of the highest 1 bit of
   m, and x0 = re >>> s, y0 = im >>> s. Both lie in [-2^17, 2^17).
 
-With `FLOOR` = 0 only a sum of exactly zero is below the floor.
+With `FLOOR` = 0 a window is below the floor only when re and im are both 0
+or -1.
 
 **Carrier term.** c = ((`THETA` * L) >>> 10) mod 2^16, with `THETA` unsigned
 and L signed.

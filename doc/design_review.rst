@@ -1,0 +1,156 @@
+Salzburg-DE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case, and the fix is in the specification. A second set of
+cases, found later by reading the plan and the requirements, is listed in the
+second table. "Covered by" names the testbench run (`+test=NAME`), the
+assertion or the run record that shows the case.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With one result register an engine, the engine that finishes first
+       waits for the line dealt before it, engines stall in turn, and the
+       block gives one estimate in 114 cycles instead of 40.
+     - high
+     - Each engine has a `result_buffer` of one line (eight results);
+       `result_merge` drains the buffers in dealing order.
+     - `mixed` (unequal pass counts across engines, results in order) and
+       `workload` (FIGURE cycles_per_estimate)
+   * - 2
+     - The pass period left out the correlator's product latency, so a
+       24-cycle loop gives a 41-cycle pass and a 164-cycle window.
+     - medium
+     - Pass = loop + product latency + 15 <= 40, so the loop is at most 23
+       with a two-stage multiply; the first allocation is 21.
+     - assertion in `search_control` (no window over 160 cycles, no loop over
+       24), active in every run
+   * - 3
+     - The sign of the lag update was open; one choice walks away from the
+       true lag and never converges.
+     - medium
+     - The arithmetic is fixed once: C = sum of y conj(r),
+       phase = arg C + θL, next = L - g phase, θ and g unsigned.
+     - `quarter`: a frame delayed by +0.25 sample returns +0.25; model
+       self-test
+   * - 4
+     - After reset every engine is idle and gated, so the first tap write
+       waits for a bank cycle that never comes and `apb_ready` stays low.
+     - medium
+     - The engine's clock gate enable also covers a pending line or tap
+       write.
+     - `taps`: tap load right after reset with every engine idle
+   * - 5
+     - `bist_enable` rising during a search read breaks the macro's rule of
+       no access in the cycle before and after `A_BIST_EN` changes; stale
+       lines stay valid after exit.
+     - high
+     - `bist_enable` is registered and sequenced: engines stopped, window
+       dropped, enables low a cycle each side, tap accesses end with
+       `apb_slverr`, exit invalidates lines and flags the taps for reload.
+     - `bist`: entry in mid-pass, exit, then traffic
+   * - 6
+     - A core reset shorter than a `pclk` period during an APB write can be
+       missed by the bridge while the core performs the write late.
+     - medium
+     - The core reset reaches `pclk` through an asynchronously asserting
+       synchronizer; the core accepts a request only after seeing it low;
+       the core copies address and data on acceptance; the holding
+       registers have no reset.
+     - `resets`: short core reset during an APB write, then a read-back
+   * - 7
+     - A core reset clears the pass-through valid stages and cuts a transfer
+       into the B-mode processor, which is not in reset.
+     - medium
+     - The pass-through stages have no reset and flush in two clocks.
+     - `resets` and `pass`: `rst_n` pulse with pass-through traffic, exactly
+       two stages
+   * - 8
+     - A blanked reference window gives a zero correlation; the CORDIC's
+       angle for (0, 0) drives the lag to the clamp.
+     - medium
+     - A sum of zero or below the floor is flagged at normalization, the
+       lag is kept and the window ends with converged = 0.
+     - `quarter` run's blanked case (low = 1, lag kept); model self-test
+   * - 9
+     - Two chained CORDIC iterations take about 6.1 ns at the slow corner,
+       and one iteration a cycle makes the loop 28 cycles.
+     - high
+     - Two iterations a cycle with one carry-propagate adder a cycle,
+       carrier term preloaded into the angle accumulator; trial synthesis
+       at the slow corner first.
+     - runs/ record of the CORDIC trial synthesis and of placed timing
+   * - 10
+     - Fourteen multipliers an engine put the block near 130,000 cells at
+       four engines, and the planned core would start at 77% utilization.
+     - high
+     - Engine estimate 30,000 cells; `ENGINES` set at trial synthesis to
+       come nearest 100,000; outline drawn for the count chosen.
+     - runs/ record of cell counts for each `ENGINES` tried
+   * - 11
+     - A 0.5 ns early SRAM clock does not cover the SRAM input hold of about
+       1.0 ns at the slow corner, and the read margin was overstated.
+     - medium
+     - The early clock is required; one delay cell per SRAM input is in the
+       budgets, with rows kept free along each pin edge.
+     - runs/ record of SRAM read and input hold paths at slow and fast
+       (placed now, after the clock tree later)
+
+Cases found later
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Resolution
+     - Covered by
+   * - 12
+     - A core reset, during or just after BIST, can leave wrong taps in the
+       tap banks with nothing telling software to reload them.
+     - high
+     - The taps are specified as lost after every core reset:
+       `STATUS.taps_reload` resets to 1, is cleared only by writing the word
+       of phase 63, and the sample port is not ready while it is set, so no
+       result uses unloaded taps.
+     - `resets` (taps_reload after reset), `taps`
+   * - 13
+     - The core reset enters the APB bridge asynchronously, so
+       `apb_ready` and `apb_slverr` can reach the master on different
+       `pclk` edges and a lost write is reported as good.
+     - high
+     - The core reset reaches the bridge through a reset synchronizer and
+       then a `sync_cell` on `pclk`, so every bridge register sees it on one
+       edge.
+     - `resets`: short core reset during an APB write; the structure is
+       checked by the sign-off crossing check
+   * - 14
+     - BIST entry in mid-line leaves a result packet open and can block the
+       result order or withdraw a stalled beat.
+     - high
+     - A stalled beat is held until taken, the open line is closed with
+       closing beats (passes = 0) through `result_tlast`, then the result
+       buffers and the dealing order are cleared.
+     - `bist`: entry while results are sent, AXI4-Stream rules asserted
+   * - 15
+     - The tail of a line cut by a core reset can be taken as a reference.
+     - high
+     - Every line whose `sample_tlast` is not on beat 64 is dropped with a
+       status bit, no results and no place in the result order; a dropped
+       reference leaves no valid reference.
+     - `malformed` (the `tail` case) and `resets`
