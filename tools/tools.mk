@@ -1,0 +1,39 @@
+# synthesis
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := constraints/func.sdc
+SYNTH_STAMP := $(notdir $(SYNTH_DIR))
+
+$(eval $(call content_stamp,$(SYNTH_STAMP),$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOP) ENGINES=$(ENGINES) $(shell gatesyn --version)))
+
+$(SYNTH_NETLIST): $(call stamp,$(SYNTH_STAMP))
+	@mkdir -p $(SYNTH_DIR)
+	@rm -f $@
+	gatesyn tools/synth.tcl top $(TOP) engines $(ENGINES) threads $(THREADS) out $(SYNTH_DIR) sdc $(SYNTH_SDC) -- $(RTL_FILES) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h -E "\[FLOW-04[06]\]" $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/timing.txt
+	@cat $(SYNTH_DIR)/counts.txt $(SYNTH_DIR)/timing.txt
+
+synth: $(SYNTH_NETLIST)
+
+# place and route, one tcl script a call; the scripts set their own thread count
+PNR = laypnr -no_init -no_splash -exit
+
+# equivalence of a netlist with the rtl; the placed or routed one by EQ_NETLIST=
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= $(BUILD)/eqcheck
+EQ_STAMP := $(notdir $(EQ_DIR))
+
+$(eval $(call content_stamp,$(EQ_STAMP),$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck.sh,$(TOP) ENGINES=$(ENGINES) $(shell eqcheck --version)))
+
+$(call stamp,$(EQ_STAMP)): $(EQ_NETLIST)
+
+$(EQ_DIR)/equivalent: $(call stamp,$(EQ_STAMP))
+	@mkdir -p $(EQ_DIR)
+	@rm -f $@
+	bash tools/eqcheck.sh $(EQ_NETLIST) $(TOP) $(ENGINES) $(THREADS) $(SYNTH_DIR)/stages $(EQ_DIR) $(RTL_FILES) \
+		> $(EQ_DIR)/run.log 2>&1 || { tail -n 20 $(EQ_DIR)/run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/run.log
+	@touch $@
+
+eqcheck: $(EQ_DIR)/equivalent
