@@ -1,0 +1,33 @@
+# salzburg_de: RTL to placed layout
+
+BUILD := build
+TOP := salzburg_de
+ENGINES ?= 3
+THREADS ?= 8
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+
+.PHONY: all synth floorplan place picture check-floorplan eqcheck early bench model clean FORCE
+all: place
+
+# content stamps: a stage reruns when the content of its inputs changes, not their dates
+stamp = $(BUILD)/stamps/$(1).md5
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(dir $$@)
+	@md5sum $(2) > $$@.new
+	@echo "$(3)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+include tools/tools.mk
+include flow/flow.mk
+
+model:
+	python3 model/make_cases.py
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/*
