@@ -1,0 +1,307 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_NAME)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+
+# banks by engine
+set banks [dict create]
+foreach inst [macros] {
+    set name [$inst getName]
+    if {![regexp {g_engine\W*(\d+)\W.*u_(ref|frame|tap)_bank} $name -> engine kind]} {
+        error "macro $name belongs to no engine bank"
+    }
+    dict set banks $engine $kind $inst
+}
+set engines [dict size $banks]
+dict for {engine kinds} $banks {
+    if {[dict size $kinds] != 3} {
+        error "engine $engine has [dict size $kinds] banks, expected reference, frame and taps"
+    }
+}
+if {$engines < 2 || $engines > 4} {
+    error "$engines engines: the floorplan places two to four"
+}
+puts "engines: $engines"
+
+# core size from the area at first placement, flops counted as their scan twins
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+
+# the die, not the core, is 1.3 times as wide as tall
+set pitch_x 0.48
+set pitch_y 0.42
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [to_um [$site getWidth]]
+set row_height [to_um [$site getHeight]]
+set ratio $::env(DIE_ASPECT_RATIO)
+set margin_x [expr {round($::env(CORE_MARGIN) / $pitch_x) * $pitch_x}]
+set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set offset [expr {2 * ($ratio * $margin_y - $margin_x)}]
+set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * $ratio * $core_area)) / (2 * $ratio)}]
+set core_width [expr {$core_area / $core_height}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set pair_width [expr {2 * [to_um [[[dict get $banks 0 ref] getMaster] getWidth]] + $::env(MACRO_HALO)}]
+if {2 * ($pair_width + 2 * $::env(MACRO_HALO)) > $core_width} {
+    error [format "two bank pairs of %.2f um and their halos do not fit across a core %.2f um wide" \
+        $pair_width $core_width]
+}
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# banks: reference outermost, frame beside it, taps further in with pins facing theirs
+set core [$block getCoreArea]
+set core_left [to_um [$core xMin]]
+set core_bottom [to_um [$core yMin]]
+set core_right [to_um [$core xMax]]
+set core_top [to_um [$core yMax]]
+set halo $::env(MACRO_HALO)
+set channel $::env(TAP_CHANNEL)
+set quadrants {{west north} {east north} {west south} {east south}}
+
+proc place_bank {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set box [$inst getBBox]
+    if {abs([to_um [$box xMin]] - $x) > 0.001 || abs([to_um [$box yMin]] - $y) > 0.001} {
+        error "[$inst getName] landed at [to_um [$box xMin]] [to_um [$box yMin]], not $x $y"
+    }
+    $inst setPlacementStatus FIRM
+}
+
+dict for {engine kinds} $banks {
+    lassign [lindex $quadrants $engine] side edge
+    set reference [dict get $kinds ref]
+    set frame [dict get $kinds frame]
+    set taps [dict get $kinds tap]
+    set bank_width [to_um [[$reference getMaster] getWidth]]
+    set bank_height [to_um [[$reference getMaster] getHeight]]
+    set tap_width [to_um [[$taps getMaster] getWidth]]
+    set tap_height [to_um [[$taps getMaster] getHeight]]
+
+    if {$side eq "west"} {
+        set reference_x $core_left
+        set frame_x [expr {$core_left + $bank_width + $halo}]
+        set tap_x $core_left
+    } else {
+        set reference_x [expr {$core_right - $bank_width}]
+        set frame_x [expr {$reference_x - $halo - $bank_width}]
+        set tap_x [expr {$core_right - $tap_width}]
+    }
+    if {$edge eq "north"} {
+        set bank_y [expr {$core_top - $bank_height}]
+        set tap_y [expr {$bank_y - $channel - $tap_height}]
+        set bank_orient R0
+        set tap_orient MX
+    } else {
+        set bank_y $core_bottom
+        set tap_y [expr {$core_bottom + $bank_height + $channel}]
+        set bank_orient MX
+        set tap_orient R0
+    }
+    place_bank $reference $reference_x $bank_y $bank_orient
+    place_bank $frame $frame_x $bank_y $bank_orient
+    place_bank $taps $tap_x $tap_y $tap_orient
+}
+
+# keep-outs: a placement halo on every side, routing obstructions below Metal5
+# on the sides without pins, and half-filled rows along the pin edge that leave
+# room for the hold delay cells of the SRAM inputs
+set obstruction_layers {Metal1 Metal2 Metal3 Metal4}
+set hold_depth [expr {$::env(HOLD_ROWS) * $row_height}]
+foreach inst [macros] {
+    set box [$inst getBBox]
+    set x1 [to_um [$box xMin]]
+    set y1 [to_um [$box yMin]]
+    set x2 [to_um [$box xMax]]
+    set y2 [to_um [$box yMax]]
+    set pins_on_top [expr {[$inst getOrient] eq "MX"}]
+    set hx1 [expr {max($core_left, $x1 - $halo)}]
+    set hy1 [expr {max($core_bottom, $y1 - $halo)}]
+    set hx2 [expr {min($core_right, $x2 + $halo)}]
+    set hy2 [expr {min($core_top, $y2 + $halo)}]
+    create_blockage -region [list $hx1 $hy1 $hx2 $hy2]
+
+    if {$pins_on_top} {
+        set strips [list [list $hx1 $hy1 $hx2 $y1] [list $hx1 $y1 $x1 $y2] [list $x2 $y1 $hx2 $y2]]
+        set hold [list $hx1 $hy2 $hx2 [expr {$hy2 + $hold_depth}]]
+    } else {
+        set strips [list [list $hx1 $y2 $hx2 $hy2] [list $hx1 $y1 $x1 $y2] [list $x2 $y1 $hx2 $y2]]
+        set hold [list $hx1 [expr {$hy1 - $hold_depth}] $hx2 $hy1]
+    }
+    foreach strip $strips {
+        lassign $strip sx1 sy1 sx2 sy2
+        if {$sx2 - $sx1 <= 0 || $sy2 - $sy1 <= 0} {
+            continue
+        }
+        foreach layer $obstruction_layers {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [um $sx1] [um $sy1] [um $sx2] [um $sy2]
+        }
+    }
+    create_blockage -region $hold -max_density $::env(HOLD_ROW_DENSITY)
+}
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pins by edge, in the spans left free by the banks
+set spans [free_spans]
+dict with spans {
+    if {$band_top - $band_bottom < 100} {
+        error "the middle band is [expr {$band_top - $band_bottom}] um high: the core is too small for $engines engines"
+    }
+    puts [format "middle band %.1f to %.1f um, north gap %.1f to %.1f um, south gap %.1f to %.1f um" \
+        $band_bottom $band_top $north_left $north_right $south_left $south_right]
+}
+constrain_pins $spans
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+# scan flops in before the grid is built
+swap_scan_flops
+
+# pass-through: the first stage sits at the west pins and the second at the
+# east pins, so that the long run between them takes the middle band
+proc pass_stage {side pattern pin spans} {
+    set band_bottom [dict get $spans band_bottom]
+    set band_top [dict get $spans band_top]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set keyed {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq $pin && [is_scan_flop $inst]} {
+                lappend keyed [list [[$bterm getBBox] yMin] $inst]
+            }
+        }
+    }
+    if {[llength $keyed] == 0} {
+        error "no pass-through flop on the $side pins"
+    }
+    set width 0
+    foreach item $keyed {
+        set width [expr {max($width, [[[lindex $item 1] getMaster] getWidth])}]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[to_um [$box yMin]] >= $band_bottom && [to_um [$box yMax]] <= $band_top &&
+            [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
+            lappend rows [list [$box yMin] [$row getOrient]]
+        }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set count [llength $keyed]
+    set columns [expr {($count + [llength $rows] - 1) / [llength $rows]}]
+    set used [expr {($count + $columns - 1) / $columns}]
+    set index 0
+    foreach item [lsort -integer -index 0 $keyed] {
+        set inst [lindex $item 1]
+        lassign [lindex $rows [expr {($index / $columns) * [llength $rows] / $used}]] y orient
+        set column [expr {$index % $columns}]
+        if {$side eq "west"} {
+            set x [expr {[$core xMin] + $column * $width}]
+        } else {
+            set x [expr {[$core xMax] - ($column + 1) * $width}]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    puts "pass-through $side stage: $count flops in $columns columns"
+}
+pass_stage west $::env(WEST_PINS) D $spans
+pass_stage east $::env(EAST_PINS) Q $spans
+
+# ingest at the north gap, the common units along the south gap; these
+# regions hold for global placement only
+proc unit_region {name units left right edge} {
+    set block [ord::get_db_block]
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        foreach unit $units {
+            if {[string first "$unit." [$inst getName]] == 0 || [string first "$unit/" [$inst getName]] == 0} {
+                lappend members $inst
+                set master [$inst getMaster]
+                set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    if {[llength $members] == 0} {
+        error "no cells of $units"
+    }
+    set core [$block getCoreArea]
+    set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set height [expr {ceil($area / $::env(UNIT_REGION_DENSITY) / ($right - $left) / $row_height) * $row_height}]
+    if {$edge eq "north"} {
+        set top [to_um [$core yMax]]
+        set bottom [expr {$top - $height}]
+    } else {
+        set bottom [to_um [$core yMin]]
+        set top [expr {$bottom + $height}]
+    }
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [um $left] [um $bottom] [um $right] [um $top]
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "region %s: %d cells in %.1f x %.1f um" $name [llength $members] [expr {$right - $left}] $height]
+}
+
+dict with spans {
+    unit_region ingest $::env(NORTH_UNITS) $north_left $north_right north
+    unit_region common $::env(SOUTH_UNITS) $south_left $south_right south
+}
+
+read_constraints
+report_design_area
+write_stage 1_floorplan

@@ -1,0 +1,98 @@
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
+PNR_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+.PHONY: pdn
+
+# kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export SLOW_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export PLACE_SITE := CoreSite
+
+# run
+export DESIGN_NAME := $(TOP)
+export RESULTS_DIR := $(PNR_DIR)
+export NETLIST := $(PNR_NETLIST)
+export SDC_FILE := $(PNR_SDC)
+export PNR_THREADS := 6
+
+# floorplan
+export CORE_UTILIZATION := 60
+export DIE_ASPECT_RATIO := 1.3
+export CORE_MARGIN := 10
+export MACRO_HALO := 20
+export TAP_CHANNEL := 300
+export HOLD_ROWS := 4
+export HOLD_ROW_DENSITY := 50
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+export IO_PLACER_H := Metal3
+export IO_PLACER_V := Metal2 Metal4
+export WEST_PINS := pass_in_*
+export EAST_PINS := pass_out_*
+export NORTH_PINS := sample_*
+export NORTH_UNITS := u_ingest
+export SOUTH_UNITS := u_result_merge u_apb_bridge u_control_registers u_bist_access
+export UNIT_REGION_DENSITY := 0.5
+
+# power grid
+export RAIL_WIDTH := 0.44
+export STRAP_WIDTH := 2.2
+export STRAP_PITCH := 75.6
+export STRAP_OFFSET := 13.6
+export MACRO_STRAP_WIDTH := 2.0
+export MACRO_STRAP_PITCH := 10.0
+
+# placement
+export PLACE_DENSITY := 0.68
+export SCAN_CHAINS := 16
+export SCAN_CLOCKS := clk pclk
+export SCAN_CLOCK_CHAINS := 15 1
+
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_CHANNEL) \
+    $(HOLD_ROWS) $(HOLD_ROW_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(IO_PLACER_H) $(IO_PLACER_V) \
+    $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY)
+PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
+PLACE_SETTINGS := $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
+
+$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl,$(FLOORPLAN_SETTINGS)))
+$(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS)))
+$(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
+$(call stamp,pnr_floorplan): $(PNR_NETLIST)
+
+# one stage script in the router, which tools/tools.mk names as PNR
+define run_stage
+@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
+$(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; }
+endef
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/3_place.odb
+picture: $(PNR_DIR)/placed.png
+
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(call stamp,pnr_floorplan)
+	$(call run_stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def &: $(PNR_DIR)/1_floorplan.odb $(call stamp,pnr_pdn)
+	$(call run_stage,pdn,2_pdn)
+
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_pdn.odb $(call stamp,pnr_place)
+	$(call run_stage,place,3_place)
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
+	python3 flow/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
