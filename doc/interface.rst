@@ -69,7 +69,8 @@ A transfer takes place on a rising edge of `clk` with `sample_tvalid` and
 
 * `rst_n` is asserted or its synchronizer has not yet released the core,
 * the tap banks are marked for reload (`STATUS.taps_reload` = 1),
-* BIST is requested or active, and for 8 cycles after `bist_enable` falls,
+* BIST is requested or active: from the second rising edge after `bist_enable`
+  rises, until 8 cycles after it falls,
 * the engine or engines that must take the next samples have no room.
 
 Lines
@@ -124,7 +125,7 @@ APB port
 
 The port is an APB3 slave on `pclk`. Every access ends with `apb_ready` high
 for one cycle. The core performs the access in the `clk` domain, so every
-access takes wait states (about three `pclk` cycles, more while a tap access
+access takes wait states (about four `pclk` cycles, more while a tap access
 waits for the tap banks). Addresses are byte addresses of 32-bit registers.
 
 An access ends with `apb_slverr` = 1 and no effect when:
@@ -149,10 +150,10 @@ Offset   Name          Access  Reset    Fields
 0x010    `THRESHOLD`   RW      0        15:0 convergence threshold on the phase
 0x014    `LIMIT`       RW      0x7FFF   14:0 lag clamp, 10 fractional bits
 0x018    `FLOOR`       RW      0        5:0 correlation floor exponent
-0x020    `TAP_ADDR`    RW      0        5:0 tap phase, 9:8 engine read back by `TAP_LO`
+0x020    `TAP_ADDR`    RW      0        5:0 tap phase, 10:8 engine read by `TAP_LO`
 0x024    `TAP_LO`      RW      0        taps 0 (15:0) and 1 (31:16) of the word
 0x028    `TAP_HI`      RW      0        taps 2 (15:0) and 3 (31:16) of the word
-0x02C    `LINES`       RO      0        15:0 tracking lines accepted, 31:16 lines dropped
+0x02C    `LINES`       RO      0        15:0 tracking lines accepted, 31:16 malformed
 =======  ============  ======  =======  =================================================
 
 Note 1: `ID` reads 0x5DE0_01NN with NN = `ENGINES`.
@@ -191,7 +192,7 @@ Writing the word of phase 63 clears `STATUS.taps_reload`, so phases are
 loaded in ascending order, 0 to 63.
 
 A read of `TAP_LO` reads the word at phase `TAP_ADDR[5:0]` from the tap bank
-of engine `TAP_ADDR[9:8]`, returns its low half and keeps its high half. A
+of engine `TAP_ADDR[10:8]`, returns its low half and keeps its high half. A
 read of `TAP_HI` returns the kept high half and increments `TAP_ADDR[5:0]`.
 An engine number of `ENGINES` or more reads engine 0.
 
@@ -226,6 +227,9 @@ data replaces it. One access can start every cycle.
 
 A select with no SRAM reads 0 and writes nothing. The unused high half of
 `bist_rdata` reads 0 for a 32-bit bank.
+
+BIST does not reset the line tag or `LINES`: tags continue after BIST, while
+the dealing order starts again at engine 0.
 
 When `bist_enable` falls, BIST accesses stop at once, the macros' BIST enable
 falls with a quiet cycle on each side, and after 8 cycles the functional logic
