@@ -18,6 +18,7 @@ PIN_EDGES = [("pass_in_*", "west"), ("pass_out_*", "east"), ("sample_*", "north"
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv")
 FIRST_STAGE = re.compile(r"[./]stage1(\$[^./]*|_reg)?$")
 
 
@@ -278,7 +279,8 @@ def check_scan(report, design):
                 drivers[(inst, pin)] = net
 
     def reach(net):
-        """Scan data pins and ports behind a net, through buffers and delay cells."""
+        """Scan data pins and ports behind a net, through buffers, delay cells and the
+        inverters that timing repair puts on shared scan and functional nets."""
         found, reached, queue, seen = [], [], [net], set()
         while queue:
             current = queue.pop()
@@ -292,6 +294,8 @@ def check_scan(report, design):
                     found.append(inst)
                 elif BUFFER.match(master) and (inst, "X") in drivers:
                     queue.append(drivers[(inst, "X")])
+                elif INVERTER.match(master) and (inst, "Y") in drivers:
+                    queue.append(drivers[(inst, "Y")])
         return found, reached
 
     flops = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master)}

@@ -3,19 +3,20 @@ PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-.PHONY: pdn
+.PHONY: pdn report-place
 
-# kit
+# kit: the flow platform's views first, as the sign-off reads them, then the PDK's
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-export ADDITIONAL_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-export SLOW_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LEFS := $(foreach m,$(MACROS),$(call view,lef,$(m).lef,sg13g2_sram))
+export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,$(MACROS),$(call view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
 export PLACE_SITE := CoreSite
 
 # run
@@ -54,6 +55,7 @@ export MACRO_STRAP_PITCH := 10.0
 
 # placement
 export PLACE_DENSITY := 0.68
+export SETUP_MARGIN := 0.0
 export SCAN_CHAINS := 16
 export SCAN_CLOCKS := clk pclk
 export SCAN_CLOCK_CHAINS := 15 1
@@ -62,9 +64,9 @@ FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(M
     $(HOLD_ROWS) $(HOLD_ROW_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(IO_PLACER_H) $(IO_PLACER_V) \
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY)
 PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
-PLACE_SETTINGS := $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
+PLACE_SETTINGS := $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
 
-$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl,$(FLOORPLAN_SETTINGS)))
+$(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS)))
 $(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
 $(call stamp,pnr_floorplan): $(PNR_NETLIST)
@@ -96,3 +98,8 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def flow/picture.tcl
 
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	python3 flow/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
+
+# placed timing of the sram pins and the search loop, at both corners
+report-place: $(PNR_DIR)/3_place.odb flow/report_place.tcl
+	$(call run_stage,report_place,report_place)
+	@grep -h -A1 "^corner\|worst slack" $(PNR_DIR)/logs/report_place.log

@@ -35,6 +35,11 @@ repair_design
 
 # legal placement
 detailed_placement
+
+# setup repair with ideal clocks, before the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
