@@ -7,7 +7,7 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all synth floorplan place picture check-floorplan eqcheck early bench model clean FORCE
+.PHONY: all check synth floorplan place picture check-floorplan eqcheck bench model clean FORCE
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
@@ -25,6 +25,9 @@ include flow/flow.mk
 
 model:
 	python3 model/make_cases.py
+
+check:
+	THREADS=$(THREADS) bash scripts/check.sh
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench

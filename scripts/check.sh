@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# the project's checks, in order; each must pass, and the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL"
+    fi
+}
+
+verdict_ok() {
+    # signoff exits 0 on PASS, OPEN and PARTIAL; anything else fails
+    signoff "$@"
+}
+
+step "model self-test" python3 model/test_model.py
+step "test vectors reproduce" python3 model/make_cases.py --check
+step "sign-off: lock, design, bench, mutants" verdict_ok run signoff/salzburg_de.toml --only lock,design,bench,mutants
+step "placed layout at full size" make place THREADS="$threads"
+step "floorplan and scan targets" make check-floorplan
+step "equivalence of the placed netlist" make eqcheck EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/eqcheck_place
+step "early sign-off on the placed layout" verdict_ok run signoff/salzburg_de.toml --early build/pnr/3_place.def
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
