@@ -59,7 +59,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=quarter",
+      "+test=resets",
+      "+test=backpressure +seed=2",
+      "+test=malformed",
+      "+test=taps",
+      "+test=bist",
+      "+test=apb",
+      "+test=pass"
     ]
   },
   "spec": "doc/specification.rst",

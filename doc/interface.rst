@@ -213,9 +213,9 @@ raises the macros' BIST enable. BIST accesses presented 8 or more cycles after
 In BIST, a rising edge with `bist_write` = 1 writes `bist_wdata` under
 `bist_mask` at `bist_addr` of SRAM `bist_select`, and a rising edge with
 `bist_read` = 1 reads it. `bist_read` takes precedence over `bist_write` when
-both are high. Read data appears on `bist_rdata` after the fourth rising edge
-counted from the edge that samples `bist_read`, and holds until the next read
-data replaces it. One access can start every cycle.
+both are high. When `bist_read` is sampled high at rising edge E0, the word
+read appears on `bist_rdata` just after edge E3 (the fourth edge counting E0)
+and holds until the next read data replaces it. One access can start every cycle.
 
 =============  ==================  ============================
 `bist_select`  SRAM                Width used

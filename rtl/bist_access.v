@@ -153,10 +153,13 @@ module bist_access #(
                     end
                 end
 
+                // the taps are marked for reload as the exit begins, so that
+                // the sample port stays closed when the engines resume
                 ENTER: begin
                     if (!enable_port) begin
                         state <= LEAVE;
                         step <= 3'd0;
+                        taps_invalidate <= 1'b1;
                     end else if (step == OPEN_STEP) begin
                         state <= OPEN;
                     end
@@ -170,6 +173,7 @@ module bist_access #(
                     if (!enable_port) begin
                         state <= LEAVE;
                         step <= 3'd0;
+                        taps_invalidate <= 1'b1;
                     end
                 end
 
@@ -183,7 +187,6 @@ module bist_access #(
                     end else if ((step >= RESUME_STEP) && close_done) begin
                         state <= OFF;
                         stop <= 1'b0;
-                        taps_invalidate <= 1'b1;
                     end
                 end
             endcase
