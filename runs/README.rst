@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with
+the constraints of mode `func`; hold is the worst of slow and fast.
+
+==========================  ==========  ========  ========  ========  ========  =====  ================
+Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  DRC    area (um2)
+==========================  ==========  ========  ========  ========  ========  =====  ================
+01_loop_trial (cordic)      placed      +0.272    0         n/a       n/a       n/a    61,645
+01_loop_trial (lag_update)  placed      +0.360    0         n/a       n/a       n/a    20,202
+02_engines, ENGINES = 3     synthesis   met       n/a       n/a       n/a       n/a    1,626,677
+03_placement, first         placed      -1.148    -20.74    n/a       n/a       n/a    core 2,911,903
+03_placement, repaired      placed      -0.235    -2.748    -0.580    n/a       n/a    core 2,911,903
+==========================  ==========  ========  ========  ========  ========  =====  ================
+
+Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst. Report
+excerpts of the last placement: placement_timing.txt.
