@@ -1,0 +1,75 @@
+Salzburg-DE integration notes
+=============================
+
+Salzburg-DE is delivered as one hardened block, `salzburg_de`, with three
+search engines (`ENGINES` = 3) and nine SRAMs. The chip has one instance of
+it. The figures below are those of the placed layout recorded in the runs
+folder; the outline is fixed at RTL freeze.
+
+Outline and pins
+----------------
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+die                 1970.40 x 1515.78 um at the trial placement (width over
+                    height 1.3), to be fixed at RTL freeze
+west edge           `pass_in_data`, `pass_in_valid`, in the macro-free middle
+                    band
+east edge           `pass_out_data`, `pass_out_valid`, in the same band
+north edge          the sample stream, between the north bank pairs
+south edge          results, APB, BIST, scan, `test_mode`, `clk`, `rst_n`,
+                    `pclk`, `preset_n`
+pin layers          Metal2 and Metal4 on the north and south edges, Metal3 on
+                    the west and east edges
+==================  ===========================================================
+
+Signals use Metal1 to Metal5 only. TopMetal2 is left free for the chip.
+
+Power
+-----
+
+The block has one supply pair, `VDD` and `VSS`, for the standard cells and
+the SRAMs (`VDD!`, `VDDARRAY!` and `VSS!` of each macro). The grid has
+Metal1 rails, TopMetal1 vertical straps 2.2 um wide at a pitch of 75.6 um
+(13.6 um offset from the core edge), and Metal5 straps over each SRAM that
+cross its Metal4 supply pins. The TopMetal1 straps are the block's supply
+pins: the chip feeds them from TopMetal2 straps that cross them, with vias
+wherever the two cross. The static IR drop limit of 3% per rail is the
+block's share; the chip's own drop adds to it.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ===================================================
+Port       Period      Notes
+=========  ==========  ===================================================
+`clk`      6.25 ns     core clock, functional mode
+`pclk`     20 ns       APB clock, asynchronous to `clk`
+both       40 ns       scan shift
+=========  ==========  ===================================================
+
+`rst_n` and `preset_n` may be asserted at any time, without a clock, and are
+released through reset synchronizers inside the block. They are independent:
+either may be pulsed while the other domain keeps running. Both clocks must
+run for at least three cycles while their reset is asserted, so that the
+synchronizers and the APB bridge settle.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, as the
+specification's limits state: samples and BIST inputs 2.5 ns, results,
+`sample_tready` and `bist_rdata` 2.8 ns, pass-through 3.4 ns in and 3.1 ns
+out, APB 8 ns in and out on `pclk`. In shift mode every port has 10 ns, a
+quarter of the 40 ns shift period. Every output comes straight from a
+register, through a port buffer.
+
+Test
+----
+
+`test_mode` = 1 opens every clock gate and connects `rst_n` and `preset_n`
+to the registers directly. `scan_en` = 1 shifts 16 chains, `scan_in[i]` to
+`scan_out[i]`: chains 0 to 14 on `clk`, chain 15 on `pclk`. Every SRAM enable
+is held low while `scan_en` is 1. The SRAMs are tested through the BIST port
+(interface description, section SRAM BIST port).
