@@ -22,6 +22,7 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 model:
 	python3 model/make_cases.py

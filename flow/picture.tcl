@@ -5,9 +5,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/3_place.def
 
-# about 800 pixels wide, supply straps hidden so that the cells show
+# about 640 pixels wide, supply straps hidden so that the cells show
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 640.0}]
 save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

@@ -33,6 +33,10 @@ step "sign-off: lock, design, bench, mutants" verdict_ok run signoff/salzburg_de
 step "placed layout at full size" make place THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan
 step "equivalence of the placed netlist" make eqcheck EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/eqcheck_place
+step "scan shift through every chain of the placed netlist" make scan-shift
+step "scan shift fails on a cut chain" make scan-shift-fault
+step "four-state simulation from reset" make four-state
+step "four-state simulation fails on a lost reset" make four-state-fault
 step "early sign-off on the placed layout" verdict_ok run signoff/salzburg_de.toml --early build/pnr/3_place.def
 
 for name in "${failures[@]}"; do

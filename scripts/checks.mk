@@ -1,0 +1,59 @@
+include tools/sim.mk
+
+.PHONY: scan-shift four-state scan-shift-fault four-state-fault
+
+# scan shift through every chain of a placed or routed netlist
+SCAN_NETLIST ?= $(BUILD)/pnr/3_place.v
+SCAN_DIR ?= $(BUILD)/scan_shift
+SCAN_STAMP := $(notdir $(SCAN_DIR))
+
+$(eval $(call content_stamp,$(SCAN_STAMP),$(SCAN_NETLIST) scripts/scan_shift.py tools/sim.mk,$(SIM_GATE)))
+
+$(SCAN_DIR)/passed: $(call stamp,$(SCAN_STAMP))
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $@
+	$(if $(SIM_GATE),,$(error SIM_GATE is not set: tools/sim.mk names the simulator))
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_DIR) --simulator "$(SIM_GATE)"
+	@touch $@
+
+scan-shift: $(SCAN_DIR)/passed
+
+# four-state rtl simulation from reset
+FOUR_STATE_DIR ?= $(BUILD)/four_state
+FOUR_STATE_STAMP := $(notdir $(FOUR_STATE_DIR))
+
+$(eval $(call content_stamp,$(FOUR_STATE_STAMP),design.json $(RTL_FILES) scripts/four_state.py tools/sim.mk,$(SIM_RTL)))
+
+$(FOUR_STATE_DIR)/passed: $(call stamp,$(FOUR_STATE_STAMP))
+	@mkdir -p $(FOUR_STATE_DIR)
+	@rm -f $@
+	$(if $(SIM_RTL),,$(error SIM_RTL is not set: tools/sim.mk names the simulator))
+	python3 scripts/four_state.py --work $(FOUR_STATE_DIR) --simulator "$(SIM_RTL)"
+	@touch $@
+
+four-state: $(FOUR_STATE_DIR)/passed
+
+# both checks must fail on the broken inputs in tests/faults and name the fault
+scan-shift-fault:
+	@mkdir -p $(SCAN_DIR)/fault
+	@for pin in SCD SCE; do \
+	    python3 tests/faults/scan_chain_cut.py $(SCAN_NETLIST) $(SCAN_DIR)/fault/$$pin.v --pin $$pin || exit 1; \
+	    if python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/fault/$$pin.v --work $(SCAN_DIR)/fault/$$pin \
+	        --simulator "$(SIM_GATE)" > $(SCAN_DIR)/fault/$$pin.log; then \
+	        echo "scan-shift passed a netlist with $$pin cut on chain 7"; exit 1; \
+	    fi; \
+	    grep "^SCAN FAIL" $(SCAN_DIR)/fault/$$pin.log; \
+	    grep -q "^SCAN FAIL chain 7" $(SCAN_DIR)/fault/$$pin.log || { echo "chain 7 is not named"; exit 1; }; \
+	done
+
+four-state-fault:
+	@rm -rf $(FOUR_STATE_DIR)/fault
+	@mkdir -p $(FOUR_STATE_DIR)/fault
+	@cp -r rtl $(FOUR_STATE_DIR)/fault/
+	@patch -p1 -s -d $(FOUR_STATE_DIR)/fault < tests/faults/result_merge_reset.patch
+	@if python3 scripts/four_state.py --root $(FOUR_STATE_DIR)/fault --work $(FOUR_STATE_DIR)/fault/run \
+	    --simulator "$(SIM_RTL)" > $(FOUR_STATE_DIR)/fault/run.log; then \
+	    echo "four-state passed the RTL with a reset removed"; exit 1; \
+	fi
+	@grep "^FOUR-STATE FAIL" $(FOUR_STATE_DIR)/fault/run.log
+	@grep -q "^FOUR-STATE FAIL result_tvalid" $(FOUR_STATE_DIR)/fault/run.log || { echo "result_tvalid is not named"; exit 1; }
