@@ -203,8 +203,15 @@ taps       `RM_IHPSG13_1P_64x64_c2_bm_bist`    1 each  64 phases of four taps
 Half h of a 256x32 bank holds sample m of its line at address 128h + m. Each
 bank is single ported. Search reads take priority. Line writes wait in the
 engine's write buffer (one sample a cycle into the bank), and tap writes from
-APB wait for a free cycle. Every `A_DOUT` goes straight into a register. The
-`A_DLY` pins are tied to 1.
+APB wait for a free cycle. Every `A_DOUT` goes straight into a register
+placed at the pin, with nothing between. The `A_DLY` pins are tied to 1.
+
+The slow-corner read takes 5.2 to 5.3 ns from `A_CLK` to `A_DOUT`, and about
+5.45 ns with the 5% derate, against 6.25 ns less 0.2 ns of uncertainty and
+the scan flop's 0.34 ns setup. The SRAM clock pins are therefore scheduled
+about 0.5 ns ahead of the register tree. The address, data, mask and enable
+pins need about 0.9 ns of hold at the slow corner, so every SRAM input also
+gets a delay cell after the clock tree.
 
 Clocking, resets and test
 -------------------------
@@ -230,8 +237,54 @@ line or tap write, the pass-through data stages on their valid, and the
 write buffers. In `test_mode` the reset synchronizers are bypassed, and
 every SRAM enable is held low while `scan_en` is 1.
 
+Resets
+------
+
+A reset of `rst_n` alone returns the core to reset and leaves the APB
+bridge's own state and the pass-through running. A reset of `preset_n` alone
+returns the APB bridge to idle and leaves the core, its registers, lines and
+results untouched. No port accepts a transfer while the logic behind it is in
+reset: `sample_tready` and `result_tvalid` are low from the assertion of
+`rst_n` until two `clk` edges after its release, and every APB access made
+while the core is in reset, or before the bridge has seen its release, ends
+with `apb_slverr` and no effect. The interface description gives the outcome
+of each reset at every port.
+
 Floorplan
 ---------
 
-The outline, utilization and placement rules are derived in the floorplan
-section of the flow and recorded there after trial synthesis.
+The block holds three engines (`ENGINES` = 3), chosen at trial synthesis as
+the count nearest the planned 100,000 instances. The core is sized for 60%
+utilization at the first placement, counting the standard cells (flops at
+their scan twin's area) and the macros, and the die is 1.3 times as wide as
+tall with a 10 um margin round the core.
+
+=========================  ==================================================
+Quantity                   Value at the trial placement
+=========================  ==================================================
+standard cells             1,298,406 um2
+macros                     448,398 um2 (six 256x32 and three 64x64 banks)
+core                       1950.24 x 1493.10 um
+die                        1970.40 x 1515.78 um
+=========================  ==================================================
+
+Engines 0 and 1 take the north-west and north-east quadrants and engine 2
+the south-west. Each engine's reference and frame banks sit side by side
+against the north edge (north engines) or the south edge (engine 2), pins
+facing the core centre, outer ends flush to the west or east core edge. Each
+tap bank sits 300 um further in, flipped so that its pins face the reference
+and frame pins, and the engine's memory-side logic fills the channel between
+the three banks. A band across the middle of the die, between the tap banks,
+holds no macro and carries the pass-through from its west pins to its east
+pins. `ingest` and the sample pins hold the centre of the north edge; the
+result merge, APB bridge, control registers and BIST access hold the south
+centre and east, next to their pins.
+
+Every macro is placed in orientation N or FS, with a 20 um halo that holds no
+standard cell and routing obstructions on Metal1 to Metal4 along its three
+sides without pins. Four rows along each SRAM pin edge are half blocked, so
+that the delay cells of the SRAM input hold repair find room there.
+
+The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
+pitch), which are the block's supply pins, and Metal5 straps over each SRAM
+that cross its Metal4 supply pins. Signals route on Metal1 to Metal5.
