@@ -3,7 +3,7 @@ PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-.PHONY: pdn report-place
+.PHONY: pdn report-place cts route finish gds
 
 # kit: the flow platform's views first, as the sign-off reads them, then the PDK's
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -60,15 +60,47 @@ export SCAN_CHAINS := 16
 export SCAN_CLOCKS := clk pclk
 export SCAN_CLOCK_CHAINS := 15 1
 
+# clock tree
+export CTS_CLUSTER_SIZE := 8
+export SRAM_CLOCK_ADVANCE := 0.5
+export SRAM_CLOCK_BUFFER := sg13g2_buf_4
+export SRAM_CLOCK_BUFFER_DELAY := 0.12
+export HOLD_MARGIN := 0.03
+export SRAM_HOLD_MARGIN := 0.1
+export DOUT_REGISTER_ROWS := 3
+export DOUT_REGISTER_REACH := 40
+
+# routing
+export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL := sg13g2_antennanp
+export ANTENNA_MARGIN := 10
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# finish
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# layout stream
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_CHANNEL) \
     $(HOLD_ROWS) $(HOLD_ROW_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(IO_PLACER_H) $(IO_PLACER_V) \
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY)
 PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
 PLACE_SETTINGS := $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
+CTS_SETTINGS := $(CTS_CLUSTER_SIZE) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY) \
+    $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(DOUT_REGISTER_ROWS) $(DOUT_REGISTER_REACH) $(SETUP_MARGIN) $(MACRO_HALO)
+ROUTE_SETTINGS := $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+    $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)
 
 $(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS)))
 $(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
+$(eval $(call content_stamp,pnr_cts,$(PNR_SDC) flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS)))
+$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl $(RCX_RULES),$(ROUTE_SETTINGS)))
+$(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl,$(FILL_CELLS)))
+$(eval $(call content_stamp,pnr_gds,flow/gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES),$(TOP)))
 $(call stamp,pnr_floorplan): $(PNR_NETLIST)
 
 # one stage script in the router, which tools/tools.mk names as PNR
@@ -82,6 +114,10 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 picture: $(PNR_DIR)/placed.png
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(call stamp,pnr_floorplan)
 	$(call run_stage,floorplan,1_floorplan)
@@ -91,6 +127,20 @@ $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def &: $(PNR_DIR)/1_floorplan.odb $(call s
 
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_pdn.odb $(call stamp,pnr_place)
 	$(call run_stage,place,3_place)
+
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/3_place.odb $(call stamp,pnr_cts)
+	$(call run_stage,cts,4_cts)
+
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/4_cts.odb $(call stamp,pnr_route)
+	$(call run_stage,route,5_route)
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/5_route.odb $(call stamp,pnr_finish)
+	$(call run_stage,finish,6_final)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(call stamp,pnr_gds)
+	@mkdir -p $(PNR_DIR)/logs
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \

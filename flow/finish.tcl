@@ -1,0 +1,30 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage 5_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# fill
+# filler cells only: decap cells next to the routed Metal1 break rule M1.b
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# every supply pin on its net
+set open {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open] > 0} {
+    error "[llength $open] supply pins are on no net, such as [lrange $open 0 4]"
+}
+
+# final database, layout and netlist
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final.v
+report_design_area

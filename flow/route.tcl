@@ -1,0 +1,119 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage 4_cts
+set_propagated_clock [all_clocks]
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set sram_clock_pins [get_pins {*u_macro/A_CLK *u_macro/A_BIST_CLK}]
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $sram_clock_pins
+
+proc report_slack {title} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+            puts [format "%s: worst slack %s %s %.3f" $title $corner $delay [get_property [lindex $path 0] slack]]
+        }
+    }
+    report_tns -digits 3
+}
+
+# congested gcell edges, one marker each in the report of the global route
+proc overflow {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+proc worst_slack {delay} {
+    set path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    return [get_property [lindex $path 0] slack]
+}
+
+# layers and capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# an overflow stops the stage here, before detailed routing
+file delete $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
+global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+write_db $::env(RESULTS_DIR)/5_1_global.odb
+set congested [overflow $reports/5_route_congestion.rpt]
+if {$congested > 0} {
+    error "global route overflows on $congested gcell edges, listed in $reports/5_route_congestion.rpt"
+}
+
+# repair on global-route parasitics, only where the routes broke timing
+if {[worst_slack max] < 0 || [worst_slack min] < 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_slack "global route, repaired"
+    set congested [overflow $reports/5_route_congestion_repair.rpt]
+    if {$congested > 0} {
+        error "global route overflows on $congested gcell edges after repair"
+    }
+}
+
+# antennas
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $reports/5_route_antennas_global.rpt
+
+# detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+# router violations and unrouted nets
+set violations 0
+if {[file exists $reports/5_route_drc.rpt]} {
+    set file [open $reports/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "router violations: $violations"
+puts "unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
+
+write_stage 5_route
+
+# timing on extracted parasitics; the database is written first, since
+# extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+read_spef $::env(RESULTS_DIR)/5_route.spef
+report_slack "extracted"
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 -format full_clock_expanded \
+        > $reports/5_route_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 -format full_clock_expanded \
+        > $reports/5_route_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_limits.rpt
