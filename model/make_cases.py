@@ -226,6 +226,40 @@ def limits():
     return config(threshold=0x0080, limit=0x1200, floor=28), beats
 
 
+def faint():
+    rng = random.Random(9912)
+    echo = Echo(rng)
+    lines = [reference_line(echo)]
+    for delay in (0.3, -0.6, 0.45, 1.1, -0.2, 0.7):
+        lines.append(add_noise(rng, tracking_line(echo, constant(delay)), 0.01))
+    # a peak of 100 keeps every correlation under 2^17, so that no normalization shift hides the low bits
+    samples = quantize(lines, peak=100 / FULL_SCALE)
+    beats = line_beats(samples[0], True)
+    for frame in samples[1:]:
+        beats += line_beats(frame, False)
+    return config(threshold=0), beats
+
+
+def rails():
+    # the frame is a full-scale square wave of period 4 in I, whose half-sample interpolation overshoots both rails
+    frame = [(FULL_SCALE if t % 4 < 2 else -FULL_SCALE, 0) for t in range(LINE_SAMPLES)]
+
+    # the reference weighs the positive and negative rail samples so that they cancel to 4 + 4j at a half-sample
+    # lag, so the exact rail values decide the phase. The odd samples, which interpolate to 0 there, set the
+    # phase at lag 0 so that the second pass lands at that lag.
+    positive = (FULL_SCALE, 1)
+    negative = (FULL_SCALE - 1, 1)
+    steer = (1000, 419)
+    window = []
+    for k in range(16):
+        window.append([positive, steer, negative, (-steer[0], -steer[1])][k % 4])
+
+    beats = line_beats(window * 8, True)
+    for _ in range(3):
+        beats += line_beats(frame, False)
+    return config(threshold=0), beats
+
+
 CASES = {
     "workload": workload,
     "mixed": mixed,
@@ -235,6 +269,8 @@ CASES = {
     "noref": noref,
     "tail": tail,
     "limits": limits,
+    "faint": faint,
+    "rails": rails,
 }
 
 
@@ -296,6 +332,25 @@ def check_limits(outcome):
     assert any(step.carrier_wrapped for step in steps)
     assert any(step.low and (step.real, step.imaginary) != (0, 0) for step in steps)
     assert any(window.converged for window in windows_of(outcome))
+
+
+def magnitude(value):
+    return value if value >= 0 else ~value
+
+
+def check_faint(outcome):
+    assert outcome.accepted == 6
+    for step in passes_of(outcome):
+        assert 0 < magnitude(step.real) | magnitude(step.imaginary) < 1 << 17, step
+    assert not any(window.low or window.converged for window in windows_of(outcome))
+
+
+def check_rails(outcome):
+    assert outcome.accepted == 3
+    for line in outcome.windows:
+        second = line[0].trace[1]
+        assert second.lag >> 4 & 0x3F == 32 and second.saturated, second
+        assert magnitude(second.real) | magnitude(second.imaginary) < 8 and not second.low, second
 
 
 CHECKS = {name: globals()["check_" + name] for name in CASES}

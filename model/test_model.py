@@ -6,6 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
+import salzburg_de_model  # noqa: E402
 from salzburg_de_model import (  # noqa: E402
     TAPS, Beat, Config, Window, carrier, cordic, line_beats, normalize, pack_result, run_stream,
     search_line, split_lag, tap_word, unpack_result, update,
@@ -108,6 +109,41 @@ def test_blanked_window():
     assert windows[3].lag == windows[2].lag
     assert windows[3].trace[0].real == 0 and windows[3].trace[0].imaginary == 0
     assert not any(window.low for index, window in enumerate(windows) if index != 3)
+
+
+def results_with_saturate(case, replacement):
+    config, beats = case()
+    original = salzburg_de_model.saturate
+    salzburg_de_model.saturate = replacement
+    try:
+        return run_stream(beats, config).results
+    finally:
+        salzburg_de_model.saturate = original
+
+
+def test_faint_case_sees_low_bits():
+    original = salzburg_de_model.saturate
+
+    def cleared(value, bits):
+        return original(value, bits) & ~4
+
+    config, beats = make_cases.faint()
+    expected = run_stream(beats, config).results
+    changed = results_with_saturate(make_cases.faint, cleared)
+    assert sum(a != b for a, b in zip(expected, changed)) >= len(expected) // 2
+
+
+def test_rails_case_sees_the_positive_rail():
+    original = salzburg_de_model.saturate
+
+    def lower_rail(value, bits):
+        clipped = original(value, bits)
+        return clipped - 4 if value > clipped else clipped
+
+    config, beats = make_cases.rails()
+    expected = run_stream(beats, config).results
+    changed = results_with_saturate(make_cases.rails, lower_rail)
+    assert all(a != b for a, b in zip(expected[::8], changed[::8]))
 
 
 # stream level

@@ -794,6 +794,11 @@ module salzburg_de_tb;
         prepare("limits");
         stream_case(0, 0);
         wait_all_results(20000);
+
+        // interpolation past both rails, with a correlation that only the rail values keep from cancelling
+        prepare("rails");
+        stream_case(0, 0);
+        wait_all_results(20000);
     endtask
 
     task automatic run_quarter();
@@ -827,6 +832,12 @@ module salzburg_de_tb;
         stream_case(0, 0);
         wait_all_results(10000);
         check_blanked = 1'b0;
+
+        // correlations under 2^17, which are not normalized
+        prepare("faint");
+        stream_case(0, 0);
+        wait_all_results(20000);
+        expect_status(32'h0, "after the faint case");
     endtask
 
     // abandons an APB write when preset_n falls offset_ns into its access phase, then reads ID at once after
@@ -1314,11 +1325,20 @@ module salzburg_de_tb;
         expect_refused(1'b1, 12'h009, 32'h0000_7777, "unaligned");
         expect_refused(1'b1, 12'h00E, 32'h0000_7777, "unaligned");
         expect_refused(1'b1, 12'h013, 32'h0000_7777, "unaligned");
+
+        // unaligned writes that each follow an accepted access, since a refused one before could hide the error
+        expect_register(THETA_ADDRESS, 32'h0000_A5C3, "between refused writes");
+        expect_refused(1'b1, 12'h016, 32'h0000_1111, "unaligned");
+        expect_register(THETA_ADDRESS, 32'h0000_A5C3, "between refused writes");
+        expect_refused(1'b1, 12'h01A, 32'h0000_002A, "unaligned");
+        expect_register(THETA_ADDRESS, 32'h0000_A5C3, "between refused writes");
+        expect_refused(1'b1, 12'h021, 32'h0000_0602, "unaligned");
         expect_refused(1'b1, ID_ADDRESS, 32'h0, "write to ID");
         expect_refused(1'b1, LINES_ADDRESS, 32'hFFFF_FFFF, "write to LINES");
         expect_register(THETA_ADDRESS, 32'h0000_A5C3, "after refused accesses");
         expect_register(GAIN_ADDRESS, 32'h0000_5A3C, "after refused accesses");
         expect_register(THRESHOLD_ADDRESS, 32'h0000_0F0F, "after refused accesses");
+        expect_register(LIMIT_ADDRESS, 32'h0000_4321, "after refused accesses");
         expect_register(FLOOR_ADDRESS, 32'h0000_0015, "after refused accesses");
         expect_register(TAP_ADDR_ADDRESS, 32'h0000_0129, "after refused accesses");
         expect_register(LINES_ADDRESS, 32'h0, "after a refused write");
@@ -1400,7 +1420,7 @@ module salzburg_de_tb;
         case (test_name)
             "workload": watchdog_us = 300.0;
             "mixed": watchdog_us = 200.0;
-            "quarter": watchdog_us = 100.0;
+            "quarter": watchdog_us = 200.0;
             "resets": watchdog_us = 300.0;
             "backpressure": watchdog_us = 400.0;
             "malformed": watchdog_us = 200.0;
