@@ -80,7 +80,7 @@ module control_registers #(
     wire               status_write;
     wire [2:0]         read_engine;
     wire [63:0]        read_word;
-    wire [64*ENGINES+255:0] read_words;
+    wire [511:0]       read_words;
     wire [ENGINES-1:0] tap_done;
     wire               tap_complete;
 
@@ -123,7 +123,7 @@ module control_registers #(
     assign tap_addr = tap_phase;
     assign tap_wdata = {command_data, tap_low};
     assign read_engine = (tap_engine < ENGINES) ? tap_engine : 3'd0;
-    assign read_words = {256'd0, tap_rdata};
+    assign read_words = {{(8 - ENGINES){64'd0}}, tap_rdata};
     assign read_word = read_words[64*read_engine +: 64];
     assign tap_done = (tap_seen | tap_ack_last) & tap_req;
     assign tap_complete = (state == TAP) && !bist_active && (tap_done == tap_req);
