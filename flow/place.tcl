@@ -38,7 +38,7 @@ detailed_placement
 
 # setup repair with ideal clocks, before the clock tree
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
