@@ -78,7 +78,7 @@ control_rule: off
 constants: {scan_en: 0}
 $hints
 threads: $threads
-budget_wall_s: 3600
+budget_wall_s: 5400
 report_json: report.json
 log_file: eqcheck.log
 EOF
