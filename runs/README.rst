@@ -12,7 +12,12 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 02_engines, ENGINES = 3     synthesis   met       n/a       n/a       n/a       n/a    1,626,677
 03_placement, first         placed      -1.148    -20.74    n/a       n/a       n/a    core 2,911,903
 03_placement, repaired      placed      -0.235    -2.748    -0.580    n/a       n/a    core 2,911,903
+03_placement, cones kept    placed      -0.180    -1.225    -0.585    n/a       n/a    core 2,911,903
+04 tree                     cts         +0.217    0         +0.030    n/a       n/a    core 2,911,903
+04 global route             groute      -6.994    -371.1    -0.360    17,599    n/a    core 2,911,903
+04 fenced, global route     groute      -0.216    -0.38     n/a       9,864     n/a    core 2,911,903
 ==========================  ==========  ========  ========  ========  ========  =====  ================
 
-Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst. Report
+Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
+04_tree_and_route_trial.rst (overflow in tracks over capacity). Report
 excerpts of the last placement: placement_timing.txt.
