@@ -36,4 +36,4 @@ $(EQ_DIR)/equivalent: $(call stamp,$(EQ_STAMP))
 	@grep -h "Verdict" $(EQ_DIR)/run.log
 	@touch $@
 
-eqcheck: $(EQ_DIR)/equivalent
+equivalence: $(EQ_DIR)/equivalent
