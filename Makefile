@@ -7,7 +7,7 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all check synth floorplan place picture check-floorplan eqcheck bench model clean FORCE
+.PHONY: all check synth floorplan place picture check-floorplan equivalence bench model clean FORCE
 all: place
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates

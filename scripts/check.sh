@@ -32,7 +32,7 @@ step "test vectors reproduce" python3 model/make_cases.py --check
 step "sign-off: lock, design, bench, mutants" verdict_ok run signoff/salzburg_de.toml --only lock,design,bench,mutants
 step "placed layout at full size" make place THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan
-step "equivalence of the placed netlist" make eqcheck EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/eqcheck_place
+step "equivalence of the placed netlist" make equivalence EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/eqcheck_place
 step "scan shift through every chain of the placed netlist" make scan-shift
 step "scan shift fails on a cut chain" make scan-shift-fault
 step "four-state simulation from reset" make four-state
