@@ -19,9 +19,8 @@ module bist_access #(
     output wire [7:0]            address,
     output wire [63:0]           data,
     output wire [63:0]           mask,
-    input  wire [32*ENGINES-1:0] ref_dout,
-    input  wire [32*ENGINES-1:0] frame_dout,
-    input  wire [64*ENGINES-1:0] tap_dout,
+    output wire [1:0]            readback_select,
+    input  wire [64*ENGINES-1:0] readback,
     output wire                  active,
     input  wire                  close_done,
     output reg                   taps_invalidate
@@ -51,7 +50,9 @@ module bist_access #(
     reg  [3:0]  first_select;
     reg         second_read;
     reg  [3:0]  second_select;
-    wire [1023:0] bank_dout;
+    wire [3:0]  read_engine;
+    wire [3:0]  read_bank;
+    wire [1023:0] engine_words;
     wire [63:0] selected;
     wire        access;
 
@@ -88,7 +89,6 @@ module bist_access #(
     assign mask = mask_port;
 
     genvar bank;
-    genvar index;
 
     generate
         for (bank = 0; bank < 3 * ENGINES; bank = bank + 1) begin : g_select
@@ -96,19 +96,14 @@ module bist_access #(
         end
     endgenerate
 
-    // read-back, every bank widened to 64 bits in select order, zero where
-    // a select has no SRAM
-    assign bank_dout[1023:192*ENGINES] = {(1024-192*ENGINES){1'b0}};
+    // read-back, the engines return the taps word outside BIST for the tap port
+    assign read_engine = second_select / 4'd3;
+    assign read_bank = second_select % 4'd3;
+    assign readback_select = active ? read_bank[1:0] : 2'd2;
 
-    generate
-        for (index = 0; index < ENGINES; index = index + 1) begin : g_bank
-            assign bank_dout[192*index +: 64] = {32'd0, ref_dout[32*index +: 32]};
-            assign bank_dout[192*index + 64 +: 64] = {32'd0, frame_dout[32*index +: 32]};
-            assign bank_dout[192*index + 128 +: 64] = tap_dout[64*index +: 64];
-        end
-    endgenerate
-
-    assign selected = bank_dout[64*second_select +: 64];
+    // engines past ENGINES read 0
+    assign engine_words = {{(16-ENGINES){64'd0}}, readback};
+    assign selected = engine_words[64*read_engine +: 64];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -21,7 +21,7 @@ module control_registers #(
     output wire [5:0]            tap_addr,
     output wire [63:0]           tap_wdata,
     input  wire [ENGINES-1:0]    tap_ack,
-    input  wire [64*ENGINES-1:0] tap_rdata,
+    input  wire [64*ENGINES-1:0] readback,
     input  wire                  line_error,
     input  wire                  no_reference,
     input  wire [15:0]           lines_accepted,
@@ -123,7 +123,7 @@ module control_registers #(
     assign tap_addr = tap_phase;
     assign tap_wdata = {command_data, tap_low};
     assign read_engine = (tap_engine < ENGINES) ? tap_engine : 3'd0;
-    assign read_words = {{(8 - ENGINES){64'd0}}, tap_rdata};
+    assign read_words = {{(8 - ENGINES){64'd0}}, readback};
     assign read_word = read_words[64*read_engine +: 64];
     assign tap_done = (tap_seen | tap_ack_last) & tap_req;
     assign tap_complete = (state == TAP) && !bist_active && (tap_done == tap_req);

@@ -1,3 +1,6 @@
+// kept whole in synthesis, otherwise the read-back mux is pulled out to the
+// common units and the three bank words cross the die again
+(* keep_hierarchy *)
 module engine (
     input  wire        clk,
     input  wire        rst_n,
@@ -26,7 +29,6 @@ module engine (
     input  wire [5:0]  tap_addr,
     input  wire [63:0] tap_wdata,
     output wire        tap_ack,
-    output wire [63:0] tap_rdata,
     output wire        res_valid,
     input  wire        res_ready,
     output wire [31:0] res_data,
@@ -40,9 +42,8 @@ module engine (
     input  wire [7:0]  bist_addr,
     input  wire [63:0] bist_din,
     input  wire [63:0] bist_bm,
-    output wire [31:0] ref_dout,
-    output wire [31:0] frame_dout,
-    output wire [63:0] tap_dout,
+    input  wire [1:0]  readback_select,
+    output reg  [63:0] readback,
     output wire        busy
 );
 
@@ -70,6 +71,9 @@ module engine (
     wire [31:0]        ref_sample;
     wire               tap_valid;
     wire [63:0]        tap_word;
+    wire [31:0]        ref_dout;
+    wire [31:0]        frame_dout;
+    wire [63:0]        tap_dout;
 
     // datapath
     wire               y_valid;
@@ -169,7 +173,6 @@ module engine (
         .tap_addr(tap_addr),
         .tap_wdata(tap_wdata),
         .tap_ack(tap_ack),
-        .tap_rdata(tap_rdata),
         .bist_en(bist_sram_en),
         .bist_men(bist_men[2]),
         .bist_wen(bist_wen),
@@ -180,6 +183,16 @@ module engine (
         .tap_dout(tap_dout),
         .active(tap_active)
     );
+
+    // read-back mux, left unregistered because bist_access and control_registers
+    // register the word in the cycle after the bank output register
+    always @(*) begin
+        case (readback_select)
+            2'd0: readback = {32'd0, ref_dout};
+            2'd1: readback = {32'd0, frame_dout};
+            default: readback = tap_dout;
+        endcase
+    end
 
     interpolator u_interpolator (
         .clk(engine_clk),

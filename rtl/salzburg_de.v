@@ -94,7 +94,6 @@ module salzburg_de #(
     wire [5:0]            tap_addr;
     wire [63:0]           tap_wdata;
     wire [ENGINES-1:0]    tap_ack;
-    wire [64*ENGINES-1:0] tap_rdata;
 
     // results
     wire [ENGINES-1:0]    res_valid;
@@ -114,9 +113,8 @@ module salzburg_de #(
     wire [7:0]            bist_sram_addr;
     wire [63:0]           bist_din;
     wire [63:0]           bist_bm;
-    wire [32*ENGINES-1:0] ref_dout;
-    wire [32*ENGINES-1:0] frame_dout;
-    wire [64*ENGINES-1:0] tap_dout;
+    wire [1:0]            readback_select;
+    wire [64*ENGINES-1:0] readback;
 
     reset_sync u_core_reset (
         .clk(clk),
@@ -195,7 +193,7 @@ module salzburg_de #(
         .tap_addr(tap_addr),
         .tap_wdata(tap_wdata),
         .tap_ack(tap_ack),
-        .tap_rdata(tap_rdata),
+        .readback(readback),
         .line_error(line_error),
         .no_reference(no_reference),
         .lines_accepted(lines_accepted),
@@ -278,9 +276,8 @@ module salzburg_de #(
         .address(bist_sram_addr),
         .data(bist_din),
         .mask(bist_bm),
-        .ref_dout(ref_dout),
-        .frame_dout(frame_dout),
-        .tap_dout(tap_dout),
+        .readback_select(readback_select),
+        .readback(readback),
         .active(bist_active),
         .close_done(close_done),
         .taps_invalidate(taps_invalidate)
@@ -326,7 +323,6 @@ module salzburg_de #(
                 .tap_addr(tap_addr),
                 .tap_wdata(tap_wdata),
                 .tap_ack(tap_ack[e]),
-                .tap_rdata(tap_rdata[64*e +: 64]),
                 .res_valid(res_valid[e]),
                 .res_ready(res_ready[e]),
                 .res_data(res_data[32*e +: 32]),
@@ -340,9 +336,8 @@ module salzburg_de #(
                 .bist_addr(bist_sram_addr),
                 .bist_din(bist_din),
                 .bist_bm(bist_bm),
-                .ref_dout(ref_dout[32*e +: 32]),
-                .frame_dout(frame_dout[32*e +: 32]),
-                .tap_dout(tap_dout[64*e +: 64]),
+                .readback_select(readback_select),
+                .readback(readback[64*e +: 64]),
                 .busy(engine_busy[e])
             );
         end

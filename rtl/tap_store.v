@@ -13,7 +13,6 @@ module tap_store (
     input  wire [5:0]  tap_addr,
     input  wire [63:0] tap_wdata,
     output wire        tap_ack,
-    output wire [63:0] tap_rdata,
     input  wire        bist_en,
     input  wire        bist_men,
     input  wire        bist_wen,
@@ -121,7 +120,6 @@ module tap_store (
     assign tap_valid = search_pipe[2];
     assign tap_word = tap_dout;
     assign tap_ack = access_ack;
-    assign tap_rdata = tap_dout;
     assign active = bank_men | (|search_pipe) | (|access_pipe) | access_ack | access_done;
 
 endmodule
