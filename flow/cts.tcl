@@ -7,15 +7,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set halo $::env(MACRO_HALO)
 
-# the half-density rows along the sram pin edges held global placement back;
-# the legalizer takes them as hard and leaves them empty, so they are made
-# soft for the output registers and the hold delay cells
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        $blockage setSoft
-    }
-}
-
 # sram output registers
 # placement repair buffered some read data, partly because the tap banks'
 # views give A_DOUT a load limit of 6.4e-14 pF, which no cell meets; each
@@ -221,22 +212,31 @@ proc driver_of {net} {
 set ::clock_tree_built 1
 set target [expr {[mean_clock_arrival clk slow] - $::env(SRAM_CLOCK_ADVANCE)}]
 
+# the tree builder may use inverters as well as buffers, so the walk passes
+# both and counts inversions, and only a net that carries clk uninverted is a tap
 set tree_nets {}
-set pending [list $clock_net]
+set true_nets {}
+set pending [list $clock_net 0]
 while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+    set pending [lassign $pending net inverted]
     lappend tree_nets $net
+    if {!$inverted} {
+        lappend true_nets $net
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm X] getNet]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]
+                }
+            }
         }
     }
 }
 
 set taps {}
-foreach net $tree_nets {
+foreach net $true_nets {
     set driver [driver_of $net]
     if {$driver ne ""} {
         set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
@@ -285,6 +285,8 @@ foreach macro [macros] {
 # taps by estimate, then again with each bank's measured delay from its tap,
 # counting 0.2 ps a micron of wire; an arrival late by some time costs twice
 # one early by as much, and each bank keeps the best tap measured
+# a net takes one bank a round, because the tap arrivals are read before any
+# bank hangs on them. Two long wires on one net made its subtree 0.3 ns late
 proc tap_cost {error} {
     return [expr {$error > 0 ? 2 * $error : -$error}]
 }
@@ -301,12 +303,13 @@ proc hang {buffer net} {
 
 set kept [dict create]
 for {set round 1} {$round <= 3} {incr round} {
+    set taken {}
     foreach item $sram_buffers {
         lassign $item buffer pin pin_x pin_y delay
         set best ""
         foreach tap $taps {
             lassign $tap net arrival x y
-            if {[lsearch -exact $branch_nets $net] >= 0} {
+            if {[lsearch -exact $branch_nets $net] >= 0 || [lsearch -exact $taken $net] >= 0} {
                 continue
             }
             set distance [to_um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
@@ -320,6 +323,7 @@ for {set round 1} {$round <= 3} {incr round} {
             error "no net of the ungated clk tree to hang [$buffer getName] on"
         }
         lassign $best cost net arrival distance
+        lappend taken $net
         hang $buffer $net
         dict set chosen $buffer [list $net $arrival $distance]
     }

@@ -125,31 +125,48 @@ dict for {engine kinds} $banks {
     if {$side eq "west"} {
         set reference_x $core_left
         set frame_x [expr {$core_left + $bank_width + $halo}]
-        set tap_x $core_left
+        set tap_x [expr {$core_left + $::env(TAP_END_GAP)}]
     } else {
         set reference_x [expr {$core_right - $bank_width}]
         set frame_x [expr {$reference_x - $halo - $bank_width}]
-        set tap_x [expr {$core_right - $tap_width}]
+        set tap_x [expr {$core_right - $tap_width - $::env(TAP_END_GAP)}]
+    }
+    # the east bank of a pair of engines sits one tap row nearer its pair, so
+    # that the two tap rows, halos included, share no height; a route then
+    # passes each wall beside the other, where a common row would leave it
+    # only the opening between their inner ends
+    set depth $channel
+    if {$side eq "east" && $::env(TAP_STAGGER)} {
+        set depth [expr {$channel - $tap_height - 2 * $halo}]
     }
     if {$edge eq "north"} {
         set bank_y [expr {$core_top - $bank_height}]
-        set tap_y [expr {$bank_y - $channel - $tap_height}]
+        set tap_y [expr {$bank_y - $depth - $tap_height}]
         set bank_orient R0
         set tap_orient MX
     } else {
         set bank_y $core_bottom
-        set tap_y [expr {$core_bottom + $bank_height + $channel}]
+        set tap_y [expr {$core_bottom + $bank_height + $depth}]
         set bank_orient MX
         set tap_orient R0
     }
     place_bank $reference $reference_x $bank_y $bank_orient
     place_bank $frame $frame_x $bank_y $bank_orient
     place_bank $taps $tap_x $tap_y $tap_orient
+
+    # channel rows, from the far side of the tap bank's halo to the pair's halo
+    if {$edge eq "north"} {
+        dict set channels $engine [list $side [expr {$tap_y + $tap_height + $halo}] [expr {$bank_y - $halo}]]
+    } else {
+        dict set channels $engine [list $side [expr {$bank_y + $bank_height + $halo}] [expr {$tap_y - $halo}]]
+    }
 }
 
 # keep-outs: a placement halo on every side, routing obstructions below Metal5
 # on the sides without pins, and half-filled rows along the pin edge that leave
 # room for the hold delay cells of the SRAM inputs
+# the half-filled rows are soft, so that global placement keeps to their density
+# while the legalizer may still fill them; as hard blockages they stayed empty
 set obstruction_layers {Metal1 Metal2 Metal3 Metal4}
 set hold_depth [expr {$::env(HOLD_ROWS) * $row_height}]
 foreach inst [macros] {
@@ -182,7 +199,25 @@ foreach inst [macros] {
                 [um $sx1] [um $sy1] [um $sx2] [um $sy2]
         }
     }
-    create_blockage -region $hold -max_density $::env(HOLD_ROW_DENSITY)
+    [create_blockage -region $hold -max_density $::env(HOLD_ROW_DENSITY)] setSoft
+}
+
+# openings beside the tap banks, from each inner end to the centre line;
+# every route between a channel and the middle band passes there, so the
+# cells are kept out (the legalizer leaves a hard partial blockage empty)
+dict for {engine kinds} $banks {
+    set box [[dict get $kinds tap] getBBox]
+    set y1 [expr {[to_um [$box yMin]] - $halo}]
+    set y2 [expr {[to_um [$box yMax]] + $halo}]
+    set centre_x [expr {($core_left + $core_right) / 2}]
+    if {[lindex $quadrants $engine 0] eq "west"} {
+        set opening [list [expr {[to_um [$box xMax]] + $halo}] $y1 $centre_x $y2]
+    } else {
+        set opening [list $centre_x $y1 [expr {[to_um [$box xMin]] - $halo}] $y2]
+    }
+    if {[lindex $opening 2] > [lindex $opening 0]} {
+        create_blockage -region $opening -max_density $::env(OPENING_DENSITY)
+    }
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -300,6 +335,111 @@ proc unit_region {name units left right edge} {
 dict with spans {
     unit_region ingest $::env(NORTH_UNITS) $north_left $north_right north
     unit_region common $::env(SOUTH_UNITS) $south_left $south_right south
+}
+
+# memory side of each engine: the channel rows, from the outer edge toward
+# the centre until the region holds the units at the set density, with the
+# hold rows counted as half blocked; the region stops short of the tap bank
+# row, so that the opening beside the bank is left to the routes that cross it
+proc box_overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set width [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set height [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+
+proc blocked_area {box} {
+    set area 0.0
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set shape [$blockage getBBox]
+        set rect [list [to_um [$shape xMin]] [to_um [$shape yMin]] [to_um [$shape xMax]] [to_um [$shape yMax]]]
+        set share [expr {[$blockage getMaxDensity] > 0 ? 1.0 - [$blockage getMaxDensity] / 100.0 : 1.0}]
+        set area [expr {$area + $share * [box_overlap $box $rect]}]
+    }
+    return $area
+}
+
+proc engine_members {engine units} {
+    set members {}
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.(u_\w+)[./]} [$inst getName] -> owner unit]} {
+            continue
+        }
+        if {$owner == $engine && $unit in $units} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        }
+    }
+    return [list $members $area]
+}
+
+# east engines first, since their channels are the shallower; a west engine
+# then stops short of the region of the east one on its edge
+set centre_x [expr {($core_left + $core_right) / 2}]
+set east_start [dict create]
+foreach engine [lsort -command {apply {{a b} {
+        expr {[lindex $::quadrants $a 0] eq "east" ? -1 : ([lindex $::quadrants $b 0] eq "east" ? 1 : $a - $b)}
+    }}} [dict keys $channels]] {
+    lassign [dict get $channels $engine] side bottom top
+    set edge [lindex $quadrants $engine 1]
+    lassign [engine_members $engine $::env(MEMORY_UNITS)] members area
+    if {[llength $members] == 0} {
+        error "engine $engine has no cells of $::env(MEMORY_UNITS)"
+    }
+    set need [expr {$area / $::env(ENGINE_REGION_DENSITY)}]
+    if {$side eq "west"} {
+        set limit [expr {$centre_x - $::env(ENGINE_REGION_GAP) / 2.0}]
+        if {[dict exists $east_start $edge]} {
+            set limit [expr {[dict get $east_start $edge] - $::env(ENGINE_REGION_GAP)}]
+        }
+        set reach [expr {$limit - $core_left}]
+    } else {
+        set limit [expr {$core_left + $::env(ENGINE_REGION_GAP)}]
+        set reach [expr {$core_right - $limit}]
+    }
+    set width $reach
+    for {set low 0.0; set high $reach} {$high - $low > 1} {} {
+        set width [expr {($low + $high) / 2}]
+        if {$side eq "west"} {
+            set box [list $core_left $bottom [expr {$core_left + $width}] $top]
+        } else {
+            set box [list [expr {$core_right - $width}] $bottom $core_right $top]
+        }
+        set free [expr {$width * ($top - $bottom) - [blocked_area $box]}]
+        if {$free >= $need} {
+            set high $width
+        } else {
+            set low $width
+        }
+    }
+    set width [expr {ceil($high / $site_width) * $site_width}]
+    if {$side eq "west"} {
+        set box [list $core_left $bottom [expr {min($core_left + $width, $limit)}] $top]
+    } else {
+        set box [list [expr {max($core_right - $width, $limit)}] $bottom $core_right $top]
+    }
+    lassign $box x1 y1 x2 y2
+    set free [expr {($x2 - $x1) * ($y2 - $y1) - [blocked_area $box]}]
+    if {$free < $need} {
+        puts [format "engine %d memory side: %.0f um2 free for %.0f um2 at density %s, held at the centre" \
+            $engine $free $area $::env(ENGINE_REGION_DENSITY)]
+    }
+    if {$side eq "east"} {
+        dict set east_start $edge $x1
+    }
+    set region [odb::dbRegion_create $block memory_$engine]
+    odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "region memory_%d: %d cells, %.0f um2 in %.1f to %.1f x %.1f to %.1f um, %.0f um2 free" \
+        $engine [llength $members] $area $x1 $x2 $y1 $y2 $free]
 }
 
 read_constraints

@@ -9,7 +9,7 @@ file mkdir $reports
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 constrain_pins [free_spans]
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # unit regions and the pass-through stages hold for global placement only
 set block [ord::get_db_block]
@@ -51,6 +51,14 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_checks -corner slow -path_delay max -format end > $reports/3_place_setup_ends.rpt
 report_design_area
+
+# the soft hold rows have served global placement; the open tools' DEF reader
+# refuses a blockage that is both soft and partial
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 write_stage 3_place
 write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -48,6 +48,8 @@ file delete $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.r
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 \
+    -format full_clock_expanded -fields {cap slew fanout} > $reports/5_route_global_setup.rpt
 write_db $::env(RESULTS_DIR)/5_1_global.odb
 set congested [overflow $reports/5_route_congestion.rpt]
 if {$congested > 0} {
