@@ -272,9 +272,13 @@ Engines 0 and 1 take the north-west and north-east quadrants and engine 2
 the south-west. Each engine's reference and frame banks sit side by side
 against the north edge (north engines) or the south edge (engine 2), pins
 facing the core centre, outer ends flush to the west or east core edge. Each
-tap bank sits 300 um further in, flipped so that its pins face the reference
-and frame pins, and the engine's memory-side logic fills the channel between
-the three banks. A band across the middle of the die, between the tap banks,
+tap bank sits 400 um further in, flipped so that its pins face the reference
+and frame pins. The engine's memory-side units (`line_store`, `tap_store`,
+`interpolator`, `correlator`) are held in the channel between the three banks
+during global placement, from the outer edge inward as far as their area
+needs, and its loop units sit at the channel's mouth toward the centre. The
+openings beside the tap banks' inner ends carry every route between a channel
+and the middle band, so they hold few cells (a 20% placement blockage). A band across the middle of the die, between the tap banks,
 holds no macro and carries the pass-through from its west pins to its east
 pins. `ingest` and the sample pins hold the centre of the north edge; the
 result merge, APB bridge, control registers and BIST access hold the south
@@ -282,8 +286,13 @@ centre and east, next to their pins.
 
 Every macro is placed in orientation N or FS, with a 20 um halo that holds no
 standard cell and routing obstructions on Metal1 to Metal4 along its three
-sides without pins. Four rows along each SRAM pin edge are half blocked, so
-that the delay cells of the SRAM input hold repair find room there.
+sides without pins. Four rows along each SRAM pin edge are held to half
+density during global placement, so that the delay cells of the SRAM input
+hold repair find room there.
+
+Each engine is kept whole in synthesis and sends the common units one 64-bit
+read-back word, selected from its three SRAM output registers, rather than
+all three, so that fewer signals cross the row of the north tap banks.
 
 The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
 pitch), which are the block's supply pins, and Metal5 straps over each SRAM
