@@ -15,9 +15,13 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 03_placement, cones kept    placed      -0.180    -1.225    -0.585    n/a       n/a    core 2,911,903
 04 tree                     cts         +0.217    0         +0.030    n/a       n/a    core 2,911,903
 04 global route             groute      -6.994    -371.1    -0.360    17,599    n/a    core 2,911,903
-04 fenced, global route     groute      -0.216    -0.38     n/a       9,864     n/a    core 2,911,903
+04 fenced trial, groute     groute      -0.216    -0.38     n/a       9,864     n/a    core 2,911,903
+05 fenced, one word, placed placed      +0.169    0         -0.597    n/a       n/a    core 2,909,753
+05 tree                     cts         +0.430    0         +0.040    n/a       n/a    core 2,909,753
+05 global route             groute      -1.148    -6.74     -0.222    8,180     n/a    core 2,909,753
 ==========================  ==========  ========  ========  ========  ========  =====  ================
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
-04_tree_and_route_trial.rst (overflow in tracks over capacity). Report
+04_tree_and_route_trial.rst, 05_fenced_floorplan.rst (overflow in tracks
+over capacity). Report
 excerpts of the last placement: placement_timing.txt.
