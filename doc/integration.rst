@@ -12,7 +12,7 @@ Outline and pins
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-die                 1970.40 x 1515.78 um at the trial placement (width over
+die                 1968.96 x 1515.78 um at the trial placement (width over
                     height 1.3), to be fixed at RTL freeze
 west edge           `pass_in_data`, `pass_in_valid`, in the macro-free middle
                     band

@@ -262,10 +262,10 @@ tall with a 10 um margin round the core.
 =========================  ==================================================
 Quantity                   Value at the trial placement
 =========================  ==================================================
-standard cells             1,298,406 um2
+standard cells             1,295,549 um2
 macros                     448,398 um2 (six 256x32 and three 64x64 banks)
-core                       1950.24 x 1493.10 um
-die                        1970.40 x 1515.78 um
+core                       1948.80 x 1493.10 um
+die                        1968.96 x 1515.78 um
 =========================  ==================================================
 
 Engines 0 and 1 take the north-west and north-east quadrants and engine 2
