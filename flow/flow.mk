@@ -77,7 +77,7 @@ export DOUT_REGISTER_ROWS := 3
 export DOUT_REGISTER_REACH := 40
 
 # routing
-export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -59,6 +59,34 @@ The SRAM clock pins arrive 0.47 to 0.83 ns ahead of the registers' mean
 (1.868 ns at slow), and the placed worst path is now the tap bank read of
 engine 2 into `dout_reg[31]` with +0.169 ns.
 
+Routing capacity
+----------------
+
+The global router's layer adjustments held back 65% of Metal2 and 50% of
+Metal3 to speed up detailed routing. On this placement that reserve is most
+of the overflow, so it was given back in steps and judged at global route
+(same placement and tree):
+
+==========================================  ======  ======  ==========
+Adjustments Metal2, Metal3, Metal4, Metal5  tracks  edges   worst setup
+==========================================  ======  ======  ==========
+0.65, 0.5, 0.15, 0.15                       8,180   2,061   -1.148 ns
+0.3, 0.3, 0.15, 0.15                        1,930   933     -1.690 ns
+0.15, 0.15, 0.1, 0.1                        106     107     -1.859 ns
+0.1, 0.1, 0.05, 0.05                        12      10      -2.081 ns
+==========================================  ======  ======  ==========
+
+The last setting is in the flow. The 10 edges left sit in the opening
+between the north tap banks, where the router reports its tightest area at
+(936, 878) to (965, 907) um, 121% of what detailed routing can fill. More
+global-route iterations (200) left them unchanged. The worst setup at global
+route falls as the routes use the lower layers more: the worst paths are
+weak cells driving 0.2 pF across the die (for example
+`u_line_store.end_remaining[3]` to `u_search_control.half_valid[0]` in
+engine 1), which the route stage's repair would buffer once the overflow is
+gone. Detailed routing, with its longer run on the fuller layers, was not
+started.
+
 Still open
 ----------
 

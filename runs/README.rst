@@ -19,6 +19,7 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 05 fenced, one word, placed placed      +0.169    0         -0.597    n/a       n/a    core 2,909,753
 05 tree                     cts         +0.430    0         +0.040    n/a       n/a    core 2,909,753
 05 global route             groute      -1.148    -6.74     -0.222    8,180     n/a    core 2,909,753
+05 groute, adjustments 0.1  groute      -2.081    n/a       -0.076    12        n/a    core 2,909,753
 ==========================  ==========  ========  ========  ========  ========  =====  ================
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
