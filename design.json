@@ -14,6 +14,7 @@
     "rtl/lag_update.v",
     "rtl/search_control.v",
     "rtl/result_buffer.v",
+    "rtl/readback_mux.v",
     "rtl/engine.v",
     "rtl/ingest.v",
     "rtl/result_merge.v",

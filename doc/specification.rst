@@ -34,6 +34,7 @@ Module                   Function
 `lag_update`             carrier term, phase-to-lag gain, clamp, convergence
 `search_control`         passes, windows and lines of one engine
 `result_buffer`          eight results (one line) of one engine
+`readback_mux`           selects the engine's read-back word from its three banks
 `result_merge`           drains the result buffers in dealing order
 `apb_bridge`             APB slave on `pclk`, request and acknowledge to `clk`
 `control_registers`      configuration, status, identity and tap access on `clk`
@@ -292,7 +293,10 @@ hold repair find room there.
 
 Each engine is kept whole in synthesis and sends the common units one 64-bit
 read-back word, selected from its three SRAM output registers, rather than
-all three, so that fewer signals cross the row of the north tap banks.
+all three, so that fewer signals cross the row of the north tap banks. The
+select is a unit of its own (`readback_mux`), kept whole too, so that the
+layout holds it with the memory-side units: only the selected word then
+leaves the channel, not the 128 bank outputs.
 
 The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
 pitch), which are the block's supply pins, and Metal5 straps over each SRAM

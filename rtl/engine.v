@@ -43,7 +43,7 @@ module engine (
     input  wire [63:0] bist_din,
     input  wire [63:0] bist_bm,
     input  wire [1:0]  readback_select,
-    output reg  [63:0] readback,
+    output wire [63:0] readback,
     output wire        busy
 );
 
@@ -184,15 +184,13 @@ module engine (
         .active(tap_active)
     );
 
-    // read-back mux, left unregistered because bist_access and control_registers
-    // register the word in the cycle after the bank output register
-    always @(*) begin
-        case (readback_select)
-            2'd0: readback = {32'd0, ref_dout};
-            2'd1: readback = {32'd0, frame_dout};
-            default: readback = tap_dout;
-        endcase
-    end
+    readback_mux u_readback (
+        .select(readback_select),
+        .ref_dout(ref_dout),
+        .frame_dout(frame_dout),
+        .tap_dout(tap_dout),
+        .word(readback)
+    );
 
     interpolator u_interpolator (
         .clk(engine_clk),
