@@ -49,6 +49,24 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# and each load of a tie cell with a tie cell of its own, as placed below
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads > 1} {
+            set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+            set cell_area [expr {$cell_area + ($loads - 1) * $area}]
+        }
+    }
+}
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # the die, not the core, is 1.3 times as wide as tall
@@ -182,11 +200,33 @@ foreach inst [macros] {
     set hy2 [expr {min($core_top, $y2 + $halo)}]
     create_blockage -region [list $hx1 $hy1 $hx2 $hy2]
 
+    # a tap bank's inner end faces the opening that every route between a
+    # channel and the middle band passes; its keep-out there is narrower
+    set left_keepout [expr {$x1 - $hx1}]
+    set right_keepout [expr {$hx2 - $x2}]
+    if {[string match *u_tap_bank* [$inst getName]]} {
+        if {($x1 + $x2) / 2.0 < ($core_left + $core_right) / 2.0} {
+            set right_keepout [expr {min($right_keepout, $::env(OPENING_KEEPOUT))}]
+        } else {
+            set left_keepout [expr {min($left_keepout, $::env(OPENING_KEEPOUT))}]
+        }
+    }
+    # a bank flush with the core edge closes the margin beyond it too, which
+    # the global router otherwise takes as a narrow way round the bank
+    set side_left [expr {$x1 - $left_keepout}]
+    set side_right [expr {$x2 + $right_keepout}]
+    if {$x1 - $core_left < 0.01} {
+        set side_left 0
+    }
+    if {$core_right - $x2 < 0.01} {
+        set side_right [to_um [[$block getDieArea] xMax]]
+    }
+    set sides [list [list $side_left $y1 $x1 $y2] [list $x2 $y1 $side_right $y2]]
     if {$pins_on_top} {
-        set strips [list [list $hx1 $hy1 $hx2 $y1] [list $hx1 $y1 $x1 $y2] [list $x2 $y1 $hx2 $y2]]
+        set strips [linsert $sides 0 [list $hx1 $hy1 $hx2 $y1]]
         set hold [list $hx1 $hy2 $hx2 [expr {$hy2 + $hold_depth}]]
     } else {
-        set strips [list [list $hx1 $y2 $hx2 $hy2] [list $hx1 $y1 $x1 $y2] [list $x2 $y1 $hx2 $y2]]
+        set strips [linsert $sides 0 [list $hx1 $y2 $hx2 $hy2]]
         set hold [list $hx1 [expr {$hy1 - $hold_depth}] $hx2 $hy1]
     }
     foreach strip $strips {
@@ -209,6 +249,12 @@ dict for {engine kinds} $banks {
     set box [[dict get $kinds tap] getBBox]
     set y1 [expr {[to_um [$box yMin]] - $halo}]
     set y2 [expr {[to_um [$box yMax]] + $halo}]
+    # the routes fan out beyond the bank, into the middle band
+    if {[lindex $quadrants $engine 1] eq "north"} {
+        set y1 [expr {max($core_bottom, $y1 - $::env(OPENING_REACH))}]
+    } else {
+        set y2 [expr {min($core_top, $y2 + $::env(OPENING_REACH))}]
+    }
     set centre_x [expr {($core_left + $core_right) / 2}]
     if {[lindex $quadrants $engine 0] eq "west"} {
         set opening [list [expr {[to_um [$box xMax]] + $halo}] $y1 $centre_x $y2]
@@ -233,6 +279,20 @@ dict with spans {
 }
 constrain_pins $spans
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+# a tie cell beside each load: synthesis leaves one tie-high for all the
+# registers without a reset, and the buffer tree that repair then grows from
+# it crossed the tap-bank row some 220 times
+foreach port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $port
+}
+# the repair puts each tie at its load, over a macro for the SRAM pins: global
+# placement places them all
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        $inst setPlacementStatus NONE
+    }
+}
 
 # scan flops in before the grid is built
 swap_scan_flops
@@ -367,8 +427,12 @@ proc engine_members {engine units} {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        if {![regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.(u_\w+)[./]} [$inst getName] -> owner unit]} {
+        if {![regexp {^g_engine\\?\[(\d+)\\?\]\.u_engine\.(.*)$} [$inst getName] -> owner rest]} {
             continue
+        }
+        # cells of the engine's own level, outside its units, count as unit "top"
+        if {![regexp {^(u_\w+)[./]} $rest -> unit]} {
+            set unit top
         }
         if {$owner == $engine && $unit in $units} {
             lappend members $inst
@@ -441,6 +505,9 @@ foreach engine [lsort -command {apply {{a b} {
     puts [format "region memory_%d: %d cells, %.0f um2 in %.1f to %.1f x %.1f to %.1f um, %.0f um2 free" \
         $engine [llength $members] $area $x1 $x2 $y1 $y2 $free]
 }
+
+# a scan enable buffer inside each region
+split_scan_enable $::env(SCAN_ENABLE_BUFFER)
 
 read_constraints
 report_design_area

@@ -3,7 +3,7 @@ PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-.PHONY: pdn report-place cts route finish gds
+.PHONY: pdn report-place cts route finish gds run-tcl check-floorplan-fault
 
 # kit: the flow platform's views first, as the sign-off reads them, then the PDK's
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -13,10 +13,12 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS := $(foreach m,$(MACROS),$(call view,lef,$(m).lef,sg13g2_sram))
+# the SRAMs' Liberty from the kit: the platform's copy of the 64x64 view
+# limits A_DOUT to 6.4e-14 pF, where the kit has 0.064 pF
 export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(foreach m,$(MACROS),$(call view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+    $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 export PLACE_SITE := CoreSite
 
 # run
@@ -24,7 +26,7 @@ export DESIGN_NAME := $(TOP)
 export RESULTS_DIR := $(PNR_DIR)
 export NETLIST := $(PNR_NETLIST)
 export SDC_FILE := $(PNR_SDC)
-export PNR_THREADS := 6
+export PNR_THREADS := 8
 
 # floorplan
 export CORE_UTILIZATION := 60
@@ -35,6 +37,9 @@ export TAP_CHANNEL := 400
 export TAP_END_GAP := 0
 export TAP_STAGGER := 0
 export OPENING_DENSITY := 20
+export OPENING_KEEPOUT := 0
+export OPENING_REACH := 40
+export TIE_SEPARATION := 1
 export HOLD_ROWS := 4
 export HOLD_ROW_DENSITY := 50
 export MIN_ROUTING_LAYER := Metal2
@@ -47,7 +52,7 @@ export NORTH_PINS := sample_*
 export NORTH_UNITS := u_ingest
 export SOUTH_UNITS := u_result_merge u_apb_bridge u_control_registers u_bist_access
 export UNIT_REGION_DENSITY := 0.5
-export MEMORY_UNITS := u_line_store u_tap_store u_interpolator u_correlator
+export MEMORY_UNITS := u_line_store u_tap_store u_interpolator u_correlator u_readback
 export ENGINE_REGION_DENSITY := 0.72
 export ENGINE_REGION_GAP := 60
 
@@ -65,6 +70,7 @@ export SETUP_MARGIN := 0.0
 export SCAN_CHAINS := 16
 export SCAN_CLOCKS := clk pclk
 export SCAN_CLOCK_CHAINS := 15 1
+export SCAN_ENABLE_BUFFER := sg13g2_buf_16
 
 # clock tree
 export CTS_CLUSTER_SIZE := 8
@@ -74,10 +80,12 @@ export SRAM_CLOCK_BUFFER_DELAY := 0.12
 export HOLD_MARGIN := 0.03
 export SRAM_HOLD_MARGIN := 0.1
 export DOUT_REGISTER_ROWS := 3
-export DOUT_REGISTER_REACH := 40
+export DOUT_REGISTER_REACH := 45
 
 # routing
 export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
+export GR_CRITICAL_NETS := 0
+export ROUTED_SETUP_MARGIN := 0.1
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -93,19 +101,19 @@ export GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(M
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_CHANNEL) \
     $(HOLD_ROWS) $(HOLD_ROW_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(IO_PLACER_H) $(IO_PLACER_V) \
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY) \
-    $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
+    $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(OPENING_KEEPOUT) $(OPENING_REACH) $(TIE_SEPARATION) $(SCAN_ENABLE_BUFFER) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
 PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
 PLACE_SETTINGS := $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
 CTS_SETTINGS := $(CTS_CLUSTER_SIZE) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY) \
     $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(DOUT_REGISTER_ROWS) $(DOUT_REGISTER_REACH) $(SETUP_MARGIN) $(MACRO_HALO)
-ROUTE_SETTINGS := $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+ROUTE_SETTINGS := $(ROUTING_LAYER_ADJUSTMENTS) $(GR_CRITICAL_NETS) $(ROUTED_SETUP_MARGIN) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
     $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)
 
 $(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS)))
 $(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_cts,$(PNR_SDC) flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS)))
-$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl $(RCX_RULES),$(ROUTE_SETTINGS)))
+$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl flow/route_checks.tcl $(RCX_RULES),$(ROUTE_SETTINGS)))
 $(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl,$(FILL_CELLS)))
 $(eval $(call content_stamp,pnr_gds,flow/gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES),$(TOP)))
 $(call stamp,pnr_floorplan): $(PNR_NETLIST)
@@ -114,7 +122,8 @@ $(call stamp,pnr_floorplan): $(PNR_NETLIST)
 define run_stage
 @mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 $(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
-$(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; }
+$(PNR) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || \
+    { rm -f $(PNR_DIR)/$(2).odb $(PNR_DIR)/$(2).def; tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; }
 endef
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -160,3 +169,21 @@ check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 report-place: $(PNR_DIR)/3_place.odb flow/report_place.tcl
 	$(call run_stage,report_place,report_place)
 	@grep -h -A1 "^corner\|worst slack" $(PNR_DIR)/logs/report_place.log
+
+# any script in the router with the flow's settings, for inspection
+run-tcl:
+	$(if $(TCL),,$(error TCL names the script))
+	$(PNR) $(TCL)
+
+# the same check must refuse a layout with a turned macro, a wider die and a pin on the wrong edge
+check-floorplan-fault: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
+	@mkdir -p $(PNR_DIR)/fault
+	python3 tests/faults/bad_floorplan.py $(PNR_DIR)/3_place.def $(PNR_DIR)/fault/3_place.def
+	@if python3 flow/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/fault/3_place.def \
+	    > $(PNR_DIR)/fault/check_floorplan.log; then \
+	    echo "check_floorplan passed a bad layout"; exit 1; \
+	fi
+	@grep "^FAIL" $(PNR_DIR)/fault/check_floorplan.log
+	@for item in "macro orientations" "die width over height" "pins on their edges"; do \
+	    grep -q "^FAIL  $$item" $(PNR_DIR)/fault/check_floorplan.log || { echo "not refused: $$item"; exit 1; }; \
+	done

@@ -32,6 +32,7 @@ stitch_scan_chains
 estimate_parasitics -placement
 buffer_ports
 repair_design
+keep_scan_enable_tree
 
 # legal placement
 detailed_placement

@@ -45,7 +45,7 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 # global route
 # an overflow stops the stage here, before detailed routing
 file delete $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
-global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/5_route_congestion.rpt -critical_nets_percentage $::env(GR_CRITICAL_NETS) -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 \
@@ -80,6 +80,12 @@ check_antennas -report_file $reports/5_route_antennas_global.rpt
 # detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# last repair on extracted parasitics; it routes its changes again and keeps
+# a round only where it gains
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $reports/5_route_drc.rpt]
 check_antennas -report_file $reports/5_route_antennas.rpt
 
 # router violations and unrouted nets
@@ -119,3 +125,8 @@ foreach corner {slow fast} {
         > $reports/5_route_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_limits.rpt
+
+# the stage fails on an untimed endpoint or clock pin, a router violation, an
+# unrouted net, or negative slack that signoff/pending does not list
+source flow/route_checks.tcl
+check_routed_layout $reports $violations [llength $unrouted]

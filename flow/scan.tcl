@@ -235,3 +235,68 @@ proc stitch_scan_chains {} {
         error "$chain chains stitched, $::env(SCAN_CHAINS) planned"
     }
 }
+
+# the scan enable of each placement region from a buffer of its own inside the
+# region, so that one wire of the enable crosses into a channel and the tree
+# below each buffer stays local; the regions' scan flops move to it
+proc split_scan_enable {master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net scan_en]
+    foreach region [$block getRegions] {
+        set flops {}
+        foreach inst [$region getRegionInsts] {
+            if {[is_scan_flop $inst]} {
+                lappend flops $inst
+            }
+        }
+        if {[llength $flops] == 0} {
+            continue
+        }
+        set name "scan_en_[$region getName]"
+        set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+        set net [odb::dbNet_create $block $name]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $enable
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        foreach inst $flops {
+            set pin [$inst findITerm SCE]
+            $pin disconnect
+            $pin connect $net
+        }
+        $region addInst $buffer
+        $buffer setDoNotTouch 1
+        puts "scan enable of region [$region getName]: $name drives [llength $flops] flops"
+    }
+}
+
+# the scan enable tree, from the port through buffers and inverters, kept as
+# repair_design built it: timing repair would otherwise take it apart and
+# rebuild it around the most critical enable pins, across the macro rows
+proc keep_scan_enable_tree {} {
+    set nets [list [port_net scan_en]]
+    set count 0
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        $net setDoNotTouch 1
+        incr count
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            $inst setDoNotTouch 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    puts "scan enable tree: $count nets kept"
+}
