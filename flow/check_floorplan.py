@@ -344,6 +344,66 @@ def check_scan(report, design):
                 f"{min(core_chains)} to {max(core_chains)} flops")
 
 
+def check_pass_through(report, design):
+    """Each pass_in_data bit reaches its pass_out_data bit through exactly two
+    flops, with only buffers and inverter pairs between them."""
+    components = design["components"]
+    loads = {}
+    drivers = {}
+    port_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+                drivers[(inst, pin)] = net
+
+    def forward(net):
+        """Flops whose D pin the net reaches, and ports, through buffers and inverters."""
+        flops, outputs, queue, seen = [], [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin_name, pin_net in port_net.items():
+                if pin_net == current and pin_name.startswith("pass_out_"):
+                    outputs.append(pin_name)
+            for inst, pin in loads.get(current, []):
+                master = components[inst][0]
+                if FLOP.match(master) and pin == "D":
+                    flops.append(inst)
+                elif BUFFER.match(master) and (inst, "X") in drivers:
+                    queue.append(drivers[(inst, "X")])
+                elif INVERTER.match(master) and (inst, "Y") in drivers:
+                    queue.append(drivers[(inst, "Y")])
+        return flops, outputs
+
+    inputs = sorted(name for name in port_net if re.match(r"^pass_in_data\[\d+\]$", name))
+    problems = []
+    for name in inputs:
+        bit = name[name.index("["):]
+        stages = 0
+        net = port_net[name]
+        while True:
+            flops, outputs = forward(net)
+            if outputs:
+                break
+            if len(flops) != 1:
+                problems.append(f"{name} reaches {len(flops)} flops after {stages} stages")
+                break
+            stages += 1
+            net = drivers.get((flops[0], "Q"))
+            if net is None or stages > 4:
+                problems.append(f"{name} ends at {flops[0]}")
+                break
+        if outputs and (outputs != [f"pass_out_data{bit}"] or stages != 2):
+            problems.append(f"{name} reaches {' '.join(outputs)} after {stages} stages")
+    report.item("pass-through: two stages on every bit", bool(inputs) and not problems,
+                f"{len(inputs)} bits" if not problems else "; ".join(problems[:6]))
+
+
 def main():
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
@@ -369,6 +429,7 @@ def main():
     check_pins(report, placed)
     check_macros(report, placed, sizes, blocks, halo)
     check_scan(report, placed)
+    check_pass_through(report, placed)
 
     if report.misses:
         print(f"check_floorplan: {report.misses} targets missed")

@@ -30,10 +30,12 @@ verdict_ok() {
 step "model self-test" python3 model/test_model.py
 step "test vectors reproduce" python3 model/make_cases.py --check
 step "sign-off: lock, design, bench, mutants" verdict_ok run signoff/salzburg_de.toml --only lock,design,bench,mutants
-step "placed layout at full size" make place THREADS="$threads"
+step "layout at full size through detailed routing and fill" make finish THREADS="$threads"
+step "routed layout checks fail on broken constraints" make route-checks-fault
 step "floorplan and scan targets" make check-floorplan
-step "equivalence of the placed netlist" make equivalence EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/eqcheck_place
-step "scan shift through every chain of the placed netlist" make scan-shift
+step "floorplan targets fail on a bad layout" make check-floorplan-fault
+step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/6_final.v EQ_DIR=build/eqcheck_route
+step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on a cut chain" make scan-shift-fault
 step "four-state simulation from reset" make four-state
 step "four-state simulation fails on a lost reset" make four-state-fault

@@ -2,8 +2,8 @@ include tools/sim.mk
 
 .PHONY: scan-shift four-state scan-shift-fault four-state-fault
 
-# scan shift through every chain of a placed or routed netlist
-SCAN_NETLIST ?= $(BUILD)/pnr/3_place.v
+# scan shift through every chain of the routed netlist, or another by SCAN_NETLIST
+SCAN_NETLIST ?= $(BUILD)/pnr/6_final.v
 SCAN_DIR ?= $(BUILD)/scan_shift
 SCAN_STAMP := $(notdir $(SCAN_DIR))
 
@@ -57,3 +57,12 @@ four-state-fault:
 	fi
 	@grep "^FOUR-STATE FAIL" $(FOUR_STATE_DIR)/fault/run.log
 	@grep -q "^FOUR-STATE FAIL result_tvalid" $(FOUR_STATE_DIR)/fault/run.log || { echo "result_tvalid is not named"; exit 1; }
+
+# the routed layout's own checks must refuse a layout with broken constraints
+.PHONY: route-checks-fault
+route-checks-fault: $(PNR_DIR)/5_route.odb
+	$(PNR) tests/faults/route_checks.tcl > $(PNR_DIR)/logs/route_checks_fault.log 2>&1 || \
+	    { tail -5 $(PNR_DIR)/logs/route_checks_fault.log; exit 1; }
+	@grep "^ROUTE CHECK FAIL" $(PNR_DIR)/logs/route_checks_fault.log
+	@grep -q "constraint gaps" $(PNR_DIR)/logs/route_checks_fault.log || { echo "the unclocked registers are not named"; exit 1; }
+	@grep -q "max slack" $(PNR_DIR)/logs/route_checks_fault.log || { echo "the setup miss is not named"; exit 1; }
