@@ -19,6 +19,12 @@ synth: $(SYNTH_NETLIST)
 # place and route, one tcl script a call; the scripts set their own thread count
 PNR = laypnr -no_init -no_splash -exit
 
+# the route stage's last repair, a command of the router's own
+export POST_ROUTE_TCL := tools/post_route.tcl
+
+# setup repair of the placement keeps the cones of logic as synthesis built them
+export PLACE_REPAIR_ARGS := -skip_remap
+
 # equivalence of a netlist with the rtl; the placed or routed one by EQ_NETLIST=
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(BUILD)/eqcheck
