@@ -7,8 +7,8 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all check synth floorplan place picture check-floorplan equivalence bench model clean FORCE
-all: place
+.PHONY: all check signoff synth floorplan place picture check-floorplan equivalence bench model clean sources FORCE
+all: gds
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
 stamp = $(BUILD)/stamps/$(1).md5
@@ -32,6 +32,12 @@ check:
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+# every level from the RTL to GDS, the whole sign-off, then the project's own checks
+signoff: $(BUILD)/pnr/6_final.gds sources
+	signoff run signoff/$(TOP).toml
+	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/6_final.v EQ_DIR=$(BUILD)/equivalence_route
 
 clean:
 	rm -rf $(BUILD)/*

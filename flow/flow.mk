@@ -86,6 +86,7 @@ export DOUT_REGISTER_REACH := 45
 export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export GR_CRITICAL_NETS := 0
 export ROUTED_SETUP_MARGIN := 0.1
+export LIMIT_MARGIN := 10
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -103,17 +104,17 @@ FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(M
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY) \
     $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(OPENING_KEEPOUT) $(OPENING_REACH) $(TIE_SEPARATION) $(SCAN_ENABLE_BUFFER) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
 PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
-PLACE_SETTINGS := $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
+PLACE_SETTINGS := $(PLACE_REPAIR_ARGS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
 CTS_SETTINGS := $(CTS_CLUSTER_SIZE) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY) \
     $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(DOUT_REGISTER_ROWS) $(DOUT_REGISTER_REACH) $(SETUP_MARGIN) $(MACRO_HALO)
-ROUTE_SETTINGS := $(ROUTING_LAYER_ADJUSTMENTS) $(GR_CRITICAL_NETS) $(ROUTED_SETUP_MARGIN) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+ROUTE_SETTINGS := $(ROUTING_LAYER_ADJUSTMENTS) $(GR_CRITICAL_NETS) $(ROUTED_SETUP_MARGIN) $(LIMIT_MARGIN) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
     $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)
 
 $(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS)))
 $(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_cts,$(PNR_SDC) flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS)))
-$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl flow/route_checks.tcl $(RCX_RULES),$(ROUTE_SETTINGS)))
+$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl flow/route_checks.tcl $(POST_ROUTE_TCL) $(RCX_RULES),$(ROUTE_SETTINGS)))
 $(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl,$(FILL_CELLS)))
 $(eval $(call content_stamp,pnr_gds,flow/gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES),$(TOP)))
 $(call stamp,pnr_floorplan): $(PNR_NETLIST)
@@ -129,7 +130,7 @@ endef
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
-picture: $(PNR_DIR)/placed.png
+picture: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/6_final.odb
@@ -159,8 +160,12 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 	    || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
-	    || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+$(PNR_DIR)/routed.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(PNR_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
 
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	python3 flow/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
@@ -187,3 +192,9 @@ check-floorplan-fault: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	@for item in "macro orientations" "die width over height" "pins on their edges"; do \
 	    grep -q "^FAIL  $$item" $(PNR_DIR)/fault/check_floorplan.log || { echo "not refused: $$item"; exit 1; }; \
 	done
+
+# supply feed points of the final layout, for the sign-off's IR drop analysis
+sources: $(PNR_DIR)/$(TOP).sources.toml
+
+$(PNR_DIR)/$(TOP).sources.toml: $(PNR_DIR)/6_final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $(STRAP_PITCH) $@

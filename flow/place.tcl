@@ -39,7 +39,7 @@ detailed_placement
 
 # setup repair with ideal clocks, before the clock tree
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(PLACE_REPAIR_ARGS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -56,20 +56,25 @@ if {$congested > 0} {
     error "global route overflows on $congested gcell edges, listed in $reports/5_route_congestion.rpt"
 }
 
-# repair on global-route parasitics, only where the routes broke timing
-if {[worst_slack max] < 0 || [worst_slack min] < 0} {
-    global_route -start_incremental
-    repair_design
+# repair on global-route parasitics: slew and load with a margin for the
+# sign-off's maximum RC, timing only where the routes broke it
+repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
+if {[worst_slack max] < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
+if {[worst_slack min] < 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    report_slack "global route, repaired"
-    set congested [overflow $reports/5_route_congestion_repair.rpt]
-    if {$congested > 0} {
-        error "global route overflows on $congested gcell edges after repair"
-    }
+}
+detailed_placement
+
+# routed again in full: an incremental update left a few edges over
+global_route -congestion_report_file $reports/5_route_congestion_repair.rpt \
+    -critical_nets_percentage $::env(GR_CRITICAL_NETS)
+estimate_parasitics -global_routing
+report_slack "global route, repaired"
+set congested [overflow $reports/5_route_congestion_repair.rpt]
+if {$congested > 0} {
+    error "global route overflows on $congested gcell edges after repair"
 }
 
 # antennas
@@ -81,11 +86,10 @@ check_antennas -report_file $reports/5_route_antennas_global.rpt
 detailed_route -output_drc $reports/5_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-# last repair on extracted parasitics; it routes its changes again and keeps
-# a round only where it gains
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $reports/5_route_drc.rpt]
+# the router's own repair on extracted parasitics, where the tools name one
+if {[info exists ::env(POST_ROUTE_TCL)] && $::env(POST_ROUTE_TCL) ne ""} {
+    source $::env(POST_ROUTE_TCL)
+}
 check_antennas -report_file $reports/5_route_antennas.rpt
 
 # router violations and unrouted nets

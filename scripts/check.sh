@@ -34,7 +34,7 @@ step "layout at full size through detailed routing and fill" make finish THREADS
 step "routed layout checks fail on broken constraints" make route-checks-fault
 step "floorplan and scan targets" make check-floorplan
 step "floorplan targets fail on a bad layout" make check-floorplan-fault
-step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/6_final.v EQ_DIR=build/eqcheck_route
+step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/6_final.v EQ_DIR=build/equivalence_route
 step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on a cut chain" make scan-shift-fault
 step "four-state simulation from reset" make four-state
