@@ -85,7 +85,7 @@ export DOUT_REGISTER_REACH := 45
 # routing
 export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 export GR_CRITICAL_NETS := 0
-export ROUTED_SETUP_MARGIN := 0.1
+export ROUTED_SETUP_MARGIN := 0.15
 export LIMIT_MARGIN := 10
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
