@@ -247,6 +247,44 @@ module salzburg_de_tb;
             pass_history_depth++;
     end
 
+    // APB response between accesses and in wait states
+    // a refusal during a core reset is decided as the access starts, so only an access that ends without an error is
+    // held to its wait states
+    bit apb_previous_known = 1'b0;
+    logic [31:0] apb_previous_rdata = '0;
+    string apb_early_response = "";
+    int apb_idle_checked = 0;
+    int apb_accesses_checked = 0;
+
+    always @(posedge pclk) begin
+        if (!monitors_on || !preset_n) begin
+            apb_early_response = "";
+        end else if (apb_previous_known) begin
+            if (apb_sel !== 1'b1) begin
+                if (apb_slverr !== 1'b0)
+                    fail($sformatf("apb_slverr is %b between accesses", apb_slverr));
+                if (apb_rdata !== apb_previous_rdata)
+                    fail($sformatf("apb_rdata changed from %08h to %08h between accesses", apb_previous_rdata,
+                                   apb_rdata));
+                apb_idle_checked++;
+            end else if (apb_ready !== 1'b1) begin
+                if (apb_early_response == "" && apb_slverr !== 1'b0)
+                    apb_early_response = $sformatf("apb_slverr %b at %0t", apb_slverr, $time);
+                else if (apb_early_response == "" && apb_rdata !== apb_previous_rdata)
+                    apb_early_response = $sformatf("apb_rdata %08h, not %08h, at %0t", apb_rdata,
+                                                   apb_previous_rdata, $time);
+            end else begin
+                if (apb_slverr === 1'b0 && apb_early_response != "")
+                    fail($sformatf("APB access to %03h ended without an error but showed %s, before apb_ready",
+                                   apb_addr, apb_early_response));
+                apb_early_response = "";
+                apb_accesses_checked++;
+            end
+        end
+        apb_previous_known = monitors_on && preset_n;
+        apb_previous_rdata = apb_rdata;
+    end
+
     // sample source
     logic [67:0] source_beats [0:MAX_BEATS-1];
     int source_next = 0;
@@ -1454,6 +1492,8 @@ module salzburg_de_tb;
         $display("FIGURE cycles %0d", cycle);
         $display("%s: %0d cycles, %0d results checked, %0d pass-through cycles checked", test_name, cycle,
                  received_total, pass_checked);
+        $display("%s: APB response checked in %0d accesses and %0d idle pclk cycles", test_name, apb_accesses_checked,
+                 apb_idle_checked);
         if (failures == 0)
             $display("BENCH PASS");
         else
