@@ -137,6 +137,12 @@ An access ends with `apb_slverr` = 1 and no effect when:
 
 A read that ends with an error returns 0.
 
+Between accesses `apb_slverr` is 0 and `apb_rdata` keeps the value it had
+when the last access ended. In an access that ends without an error, both
+keep these values until the edge that raises `apb_ready`. An access refused
+because the core is in reset may raise `apb_slverr` and clear `apb_rdata` one
+`pclk` cycle earlier.
+
 Registers
 ---------
 
