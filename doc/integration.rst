@@ -3,8 +3,8 @@ Salzburg-DE integration notes
 
 Salzburg-DE is delivered as one hardened block, `salzburg_de`, with three
 search engines (`ENGINES` = 3) and nine SRAMs. The chip has one instance of
-it. The figures below are those of the placed layout recorded in the runs
-folder; the outline is fixed at RTL freeze.
+it. The figures below are those of the routed layout recorded in the runs
+folder; the outline is that of the frozen RTL.
 
 Outline and pins
 ----------------
@@ -12,8 +12,8 @@ Outline and pins
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-die                 1968.96 x 1515.78 um at the trial placement (width over
-                    height 1.3), to be fixed at RTL freeze
+die                 1992.48 x 1534.68 um (width over height 1.3), fixed at
+                    RTL freeze
 west edge           `pass_in_data`, `pass_in_valid`, in the macro-free middle
                     band
 east edge           `pass_out_data`, `pass_out_valid`, in the same band
@@ -35,7 +35,10 @@ Metal1 rails, TopMetal1 vertical straps 2.2 um wide at a pitch of 75.6 um
 (13.6 um offset from the core edge), and Metal5 straps over each SRAM that
 cross its Metal4 supply pins. The TopMetal1 straps are the block's supply
 pins: the chip feeds them from TopMetal2 straps that cross them, with vias
-wherever the two cross. The static IR drop limit of 3% per rail is the
+wherever the two cross. The sign-off's IR drop analysis assumes TopMetal2
+straps of the same width and pitch, each net's first strap as far from the
+die's bottom edge as its first TopMetal1 strap is from the left edge, and a
+feed point at every crossing of two straps of one net (520 for each net). The static IR drop limit of 3% per rail is the
 block's share; the chip's own drop adds to it.
 
 Clocks and resets

@@ -257,16 +257,17 @@ Floorplan
 The block holds three engines (`ENGINES` = 3), chosen at trial synthesis as
 the count nearest the planned 100,000 instances. The core is sized for 60%
 utilization at the first placement, counting the standard cells (flops at
-their scan twin's area) and the macros, and the die is 1.3 times as wide as
-tall with a 10 um margin round the core.
+their scan twin's area, and one tie cell for each tied input) and the
+macros, and the die is 1.3 times as wide as tall with a 10 um margin round
+the core.
 
 =========================  ==================================================
-Quantity                   Value at the trial placement
+Quantity                   Value for the frozen RTL
 =========================  ==================================================
-standard cells             1,295,549 um2
+standard cells             1,338,452 um2
 macros                     448,398 um2 (six 256x32 and three 64x64 banks)
-core                       1948.80 x 1493.10 um
-die                        1968.96 x 1515.78 um
+core                       1972.32 x 1512.00 um
+die                        1992.48 x 1534.68 um (3,057,819 um2)
 =========================  ==================================================
 
 Engines 0 and 1 take the north-west and north-east quadrants and engine 2
@@ -275,15 +276,27 @@ against the north edge (north engines) or the south edge (engine 2), pins
 facing the core centre, outer ends flush to the west or east core edge. Each
 tap bank sits 400 um further in, flipped so that its pins face the reference
 and frame pins. The engine's memory-side units (`line_store`, `tap_store`,
-`interpolator`, `correlator`) are held in the channel between the three banks
-during global placement, from the outer edge inward as far as their area
-needs, and its loop units sit at the channel's mouth toward the centre. The
-openings beside the tap banks' inner ends carry every route between a channel
-and the middle band, so they hold few cells (a 20% placement blockage). A band across the middle of the die, between the tap banks,
-holds no macro and carries the pass-through from its west pins to its east
-pins. `ingest` and the sample pins hold the centre of the north edge; the
-result merge, APB bridge, control registers and BIST access hold the south
-centre and east, next to their pins.
+`interpolator`, `correlator`, `readback_mux`) are held in the channel
+between the three banks during global placement, from the outer edge inward
+as far as their area needs at 72% density. The channel holds no more than
+that, so the loop units (`cordic`, `lag_update`, `search_control`,
+`result_buffer`) of the north engines sit in the middle band below the
+opening beside their tap bank. A band across the middle of the die, between
+the tap banks, holds no macro and carries the pass-through from its west
+pins to its east pins. `ingest` and the sample pins hold the centre of the
+north edge; the result merge, APB bridge, control registers and BIST access
+hold the south centre and east, next to their pins.
+
+The opening between the inner ends of the north tap banks (about 380 um) is
+the only way between the north channels and the rest of the die below Metal5,
+and so sets the routing. About 865 nets cross it in the final layout,
+against some 1,370 tracks on Metal2 and Metal4. It carries a 20% placement
+blockage that reaches 40 um into the middle band, and the tap banks keep no
+routing obstruction at their inner ends. Three measures keep needless nets
+out of it: every tied input has a tie cell of its own beside it, rather than
+a buffer tree from one tie cell; the scan enable reaches each placement
+region through a buffer inside the region, and that tree is kept out of
+timing repair; and the read-back select sits with the banks.
 
 Every macro is placed in orientation N or FS, with a 20 um halo that holds no
 standard cell and routing obstructions on Metal1 to Metal4 along its three
@@ -300,4 +313,8 @@ leaves the channel, not the 128 bank outputs.
 
 The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
 pitch), which are the block's supply pins, and Metal5 straps over each SRAM
-that cross its Metal4 supply pins. Signals route on Metal1 to Metal5.
+that cross its Metal4 supply pins. The rails join the TopMetal1 straps by
+via stacks. The plan's Metal5 straps across the whole core are not built:
+with horizontal Metal5 straps beside the rails' stacks the grid generator
+left rail segments unconnected, and the stacks alone carry the rails.
+Signals route on Metal1 to Metal5.

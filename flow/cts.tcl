@@ -270,7 +270,7 @@ foreach macro [macros] {
         set y [expr {[to_um [$box yMin]] - $halo - $row_height}]
     }
     set name sram_clock_[llength $sram_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
     set buffer_net [odb::dbNet_create $block $name]
     $buffer_net setSigType CLOCK
     [$buffer findITerm X] connect $buffer_net

@@ -34,7 +34,7 @@ proc swap_scan_flops {} {
     set enable [port_net scan_en]
 
     # scan data is tied low until the chains are stitched after placement
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_data_tie]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_data_tie_cell]
     set tie_net [odb::dbNet_create $block scan_data_tie]
     [$tie findITerm L_LO] connect $tie_net
 
@@ -254,7 +254,7 @@ proc split_scan_enable {master} {
             continue
         }
         set name "scan_en_[$region getName]"
-        set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_buffer"]
         set net [odb::dbNet_create $block $name]
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal]} {
@@ -270,7 +270,7 @@ proc split_scan_enable {master} {
         }
         $region addInst $buffer
         $buffer setDoNotTouch 1
-        puts "scan enable of region [$region getName]: $name drives [llength $flops] flops"
+        puts "scan enable of region [$region getName]: ${name}_buffer drives [llength $flops] flops"
     }
 }
 
