@@ -270,6 +270,11 @@ core                       1972.32 x 1512.00 um
 die                        1992.48 x 1534.68 um (3,057,819 um2)
 =========================  ==================================================
 
+The RTL is frozen at commit a215d2d, the last change to rtl/, and the outline
+above is the one that 60% starting utilization and the 1.3 ratio give for
+it. A later change of the RTL needs a reason from a report, a review
+finding or a failing test.
+
 Engines 0 and 1 take the north-west and north-east quadrants and engine 2
 the south-west. Each engine's reference and frame banks sit side by side
 against the north edge (north engines) or the south edge (engine 2), pins

@@ -29,7 +29,7 @@ verdict_ok() {
 
 step "model self-test" python3 model/test_model.py
 step "test vectors reproduce" python3 model/make_cases.py --check
-step "sign-off: lock, design, bench, mutants" verdict_ok run signoff/salzburg_de.toml --only lock,design,bench,mutants
+step "sign-off: lock, design, bench, coverage, mutants" verdict_ok run signoff/salzburg_de.toml --only lock,design,bench,coverage,mutants
 step "layout at full size through detailed routing and fill" make finish THREADS="$threads"
 step "routed layout checks fail on broken constraints" make route-checks-fault
 step "floorplan and scan targets" make check-floorplan
