@@ -279,8 +279,11 @@ Engines 0 and 1 take the north-west and north-east quadrants and engine 2
 the south-west. Each engine's reference and frame banks sit side by side
 against the north edge (north engines) or the south edge (engine 2), pins
 facing the core centre, outer ends flush to the west or east core edge. Each
-tap bank sits 400 um further in, flipped so that its pins face the reference
-and frame pins. The engine's memory-side units (`line_store`, `tap_store`,
+tap bank sits 395 to 400 um further in, flipped so that its pins face the
+reference and frame pins; its pin edge lies 0.8 um inside a 7.2 um gcell of
+the global router, since an edge across the middle of a gcell left that
+gcell half blocked where the bank's pins and the routes past its inner end
+meet. The engine's memory-side units (`line_store`, `tap_store`,
 `interpolator`, `correlator`, `readback_mux`) are held in the channel
 between the three banks during global placement, from the outer edge inward
 as far as their area needs at 72% density. The channel holds no more than

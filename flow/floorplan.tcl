@@ -157,14 +157,23 @@ dict for {engine kinds} $banks {
     if {$side eq "east" && $::env(TAP_STAGGER)} {
         set depth [expr {$channel - $tap_height - 2 * $halo}]
     }
+    # the tap bank's pin edge lies just inside a global-route gcell, moved
+    # toward its pair by less than a gcell: an edge across the middle of a
+    # gcell left that gcell half blocked where its pins and the routes past
+    # the bank's inner end meet, and global routing overflowed there
+    set gcell $::env(GCELL_SIZE)
+    set inset $::env(GCELL_INSET)
     if {$edge eq "north"} {
         set bank_y [expr {$core_top - $bank_height}]
-        set tap_y [expr {$bank_y - $depth - $tap_height}]
+        set tap_top [expr {$bank_y - $depth}]
+        set tap_top [expr {ceil(($tap_top - $inset) / $gcell) * $gcell + $inset}]
+        set tap_y [expr {round(($tap_top - $tap_height) * 200) / 200.0}]
         set bank_orient R0
         set tap_orient MX
     } else {
         set bank_y $core_bottom
         set tap_y [expr {$core_bottom + $bank_height + $depth}]
+        set tap_y [expr {floor(($tap_y + $inset) / $gcell) * $gcell - $inset}]
         set bank_orient MX
         set tap_orient R0
     }
