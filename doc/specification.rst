@@ -319,6 +319,17 @@ select is a unit of its own (`readback_mux`), kept whole too, so that the
 layout holds it with the memory-side units: only the selected word then
 leaves the channel, not the 128 bank outputs.
 
+For the functional change planned after this revision, registers keep
+their RTL names through synthesis and layout, the scan chains can be traced
+and re-stitched from the database by location (flow/scan.tcl,
+scripts/scan_shift.py), and each clock leaf is a net of its own that a
+script can read and extend. Each engine's `lag_update` (about 1,660 cells)
+lies within some 170 x 170 um of the middle band beside its `cordic` and
+`search_control`, not beside its banks as the plan has it: a fence at the
+mouth of each channel pushed the CORDIC away from the correlator and cost
+0.7 ns of setup at global route. About 11,000 um2 of fill, free sites for
+some 800 small cells, lies within each of these boxes in the final layout.
+
 The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
 pitch), which are the block's supply pins, and Metal5 straps over each SRAM
 that cross its Metal4 supply pins. The rails join the TopMetal1 straps by

@@ -3,9 +3,8 @@ Routed layout
 
 Record 05 left global routing 12 tracks over on 10 edges, all in the opening
 between the inner ends of the north tap banks. This record takes the same
-floorplan to a routed, filled and merged GDS (`make gds`, 8 threads; the
-layout of commit 80f1629 and its successor, which only renamed cells) and
-runs the whole sign-off on it.
+floorplan to a routed, filled and merged GDS (`make gds`, 8 threads, commit
+3b0a5b7) and runs the whole sign-off on it.
 
 Cause
 -----
@@ -50,8 +49,14 @@ and a scan enable buffer a region        865          0
 The global-route figures of the table come from routing the tree database
 alone, without timing. In the flow, the same placement still overflowed by
 one or two tracks at the west tap bank's inner corner in two of five trials
-until the timing weights were dropped; with them dropped, five of five
-routed clean.
+until the timing weights were dropped. A later change of the tree stage
+alone (the SRAM output registers held in place during legalization) brought
+back one track over, at the gcell that the west tap bank's pin edge cut in
+half, so each tap bank now moves toward its pair by under one 7.2 um gcell
+to put its pin edge 0.8 um inside a gcell. Both that trial and the flow then
+routed clean. A fence for each engine's `lag_update` at the mouth of its
+channel was tried too and dropped: it pushed the CORDIC away from the
+correlator, and setup at global route fell to -0.72 ns.
 
 Figures
 -------
@@ -62,20 +67,21 @@ Route stage, extraction with the platform's rules (5_route.log):
 Item                                   Value
 =====================================  ===================
 global route overflow                  0 (tightest gcell 118% of what
-                                       detailed routing fills, 2.0% of the
+                                       detailed routing fills, 2.2% of the
                                        die above 100%)
-wire length at global route            7,627,348 um
+wire length at global route            7,636,424 um
 router violations                      0, unrouted nets 0
 antenna violations                     0
-setup at slow, before and after the    +0.137 and +0.168 ns
+setup at slow, before and after the    +0.282 and +0.282 ns
 last repair
-hold at fast, before and after         +0.027 and +0.085 ns
-cells in the final netlist             108,620, of them 5,321 tie cells
-area of the cells                      1,894,922 um2, 64% of the core
+hold at fast, before and after         +0.020 and +0.078 ns
+cells in the final netlist             107,921, of them 5,702 tie cells
+area of the cells                      1,889,571 um2, 63% of the core
                                        after repair, fill aside
-clock buffers on clk                   1,519, latency 1.05 to 1.87 ns
-SRAM clock pins ahead of the           0.50 to 0.67 ns at slow (mean of the
-registers' mean                        8,153 registers on clk: 1.832 ns)
+clock buffers on clk                   1,586, latency 0.96 to 1.74 ns
+SRAM clock pins ahead of the           0.44 to 0.64 ns at slow (mean of the
+registers' mean                        8,153 registers on clk: 1.699 ns)
+hold buffers of the tree stage         504
 =====================================  ===================
 
 Floorplan to GDS takes under two minutes on 8 threads.
@@ -84,7 +90,7 @@ Sign-off
 --------
 
 `signoff run signoff/salzburg_de.toml --record` on that layout, both modes
-(`func`, `shift`) and all three corners, in 15 minutes:
+(`func`, `shift`) and all three corners, in 16 minutes:
 `SIGNOFF PASS salzburg_de: 30 passed; not applicable: frozen, levels,
 faults, record`. The recorded figures are in signoff.csv, and
 signoff_report.txt has the report's check lines.
@@ -92,24 +98,25 @@ signoff_report.txt has the report's check lines.
 =====================================  ===================================
 Figure (sign-off)                      Value
 =====================================  ===================================
-setup slack, worst mode and corner     +0.087 ns (func, slow)
-hold slack, worst                      +0.071 ns (fast)
-clock skew, latency, slew at typical   0.239 ns, 1.891 ns at slow, 58 ps
+setup slack, worst mode and corner     +0.211 ns (func, slow)
+hold slack, worst                      +0.087 ns (fast)
+clock skew, latency, slew at typical   0.276 ns, 1.739 ns at slow, 61 ps
 die, core                              1992.48 x 1534.68 um, 1972.32 x
                                        1512.00 um
-placed cells, utilization              108,663, 63.5% (cells and macros
+placed cells, utilization              107,921, 63.4% (cells and macros
                                        over the core, fill aside)
-wire length, vias                      5,899,635 um, 801,515
+wire length, vias                      5,900,544 um, 789,396
 router violations, DRC, LVS            0, 0 markers (main rules), clean
-power (workload, typical)              82.25 mW, 17.79 mW of it clock
-IR drop                                0.132% on VDD, 0.096% on VSS
+power (workload, typical)              82.00 mW, 17.49 mW of it clock
+IR drop                                0.103% on VDD, 0.099% on VSS
                                        (limit 3%)
 mutants                                27 of 30, 16 of 20 in control
 coverage                               98.6% of lines, 98.5% of branches
 =====================================  ===================================
 
-The sign-off's slow corner reads setup about 0.1 ns below the route stage's
-extraction (its maximum RC is the rules' capacitance times 1.12), which is
+An earlier layout of this record, before the tap banks moved, read setup
++0.087 ns at the sign-off against +0.168 ns in the route stage: the
+sign-off's slow corner takes the rules' capacitance times 1.12, which is
 why the stage's last repair aims 0.15 ns past zero.
 
 Not checked
@@ -117,7 +124,7 @@ Not checked
 
 The kit's extra DRC rules and its density rules were not run (the layout
 has fill cells but no metal fill). The RTL check rests on 20,000 random
-cycles for 1,774 of 26,889 compare points in the CORDIC's carry-save stages;
+cycles for 1,775 of 26,889 compare points in the CORDIC's carry-save stages;
 the sign-off's equivalence check of the final netlist against the
 synthesized one is a full proof. The shift mode's crossings are not
 searched by the sign-off, and the chains are flushed by the project's own

@@ -20,8 +20,8 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 05 tree                     cts         +0.430    0         +0.040    n/a       n/a    core 2,909,753
 05 global route             groute      -1.148    -6.74     -0.222    8,180     n/a    core 2,909,753
 05 groute, adjustments 0.1  groute      -2.081    n/a       -0.076    12        n/a    core 2,909,753
-06 routed, route stage      routed      +0.168    0         +0.085    0         0      core 2,982,148
-06 routed, sign-off         signoff     +0.087    0         +0.071    0         0      core 2,982,148
+06 routed, route stage      routed      +0.282    0         +0.078    0         0      core 2,982,148
+06 routed, sign-off         signoff     +0.211    0         +0.087    0         0      core 2,982,148
 ==========================  ==========  ========  ========  ========  ========  =====  ================
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
