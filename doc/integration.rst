@@ -76,3 +76,14 @@ to the registers directly. `scan_en` = 1 shifts 16 chains, `scan_in[i]` to
 `scan_out[i]`: chains 0 to 14 on `clk`, chain 15 on `pclk`. Every SRAM enable
 is held low while `scan_en` is 1. The SRAMs are tested through the BIST port
 (interface description, section SRAM BIST port).
+
+Views
+-----
+
+`make views` writes the block's hand-off views from the final layout:
+`salzburg_de.gds`, an abstract `salzburg_de.lef` (every layer up to
+TopMetal1 blocked over the die, the supply pins on TopMetal1), Liberty
+models `salzburg_de_slow.lib` and `salzburg_de_fast.lib` (each written in a
+session with only its corner loaded, and without the drivers that the
+constraints put in front of the inputs), the netlist, the SPEF at nominal RC
+and `salzburg_de.sdc`, the functional constraints as read.

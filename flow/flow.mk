@@ -3,7 +3,7 @@ PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-.PHONY: pdn report-place cts route finish gds run-tcl check-floorplan-fault
+.PHONY: pdn report-place cts route finish gds run-tcl check-floorplan-fault views sources
 
 # kit: the flow platform's views first, as the sign-off reads them, then the PDK's
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -200,3 +200,19 @@ sources: $(PNR_DIR)/$(TOP).sources.toml
 
 $(PNR_DIR)/$(TOP).sources.toml: $(PNR_DIR)/6_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $(STRAP_PITCH) $@
+
+# hand-off views: abstract LEF, Liberty at both corners, SDC, netlist and SPEF
+VIEWS_DIR ?= $(PNR_DIR)/views
+export VIEWS_DIR
+
+views: $(VIEWS_DIR)/$(TOP)_fast.lib
+
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(PNR_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_slow.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib
+	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_fast.log; exit 1; }
+	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(PNR_DIR)/5_route.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
