@@ -43,3 +43,31 @@ $(EQ_DIR)/equivalent: $(call stamp,$(EQ_STAMP))
 	@touch $@
 
 equivalence: $(EQ_DIR)/equivalent
+
+# equivalence of the routed netlist with the placed one, register by register;
+# with the placed netlist's proof against the RTL it carries the routed
+# netlist's equivalence with the RTL
+EQ_GOLDEN ?= $(BUILD)/pnr/3_place.v
+EQ_ROUTED ?= $(BUILD)/pnr/6_final.v
+EQ_LAYOUT_DIR ?= $(BUILD)/equivalence_layout
+
+$(EQ_LAYOUT_DIR)/equivalent: $(EQ_GOLDEN) $(EQ_ROUTED) tools/eqcheck_netlists.sh
+	@mkdir -p $(EQ_LAYOUT_DIR)
+	@rm -f $@
+	bash tools/eqcheck_netlists.sh $(EQ_GOLDEN) $(EQ_ROUTED) $(TOP) $(THREADS) $(EQ_LAYOUT_DIR) \
+		> $(EQ_LAYOUT_DIR)/run.log 2>&1 || { tail -n 20 $(EQ_LAYOUT_DIR)/run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_LAYOUT_DIR)/run.log
+	@touch $@
+
+equivalence-layout: $(EQ_LAYOUT_DIR)/equivalent
+
+# the same proof must refuse a routed netlist with one gate changed
+equivalence-layout-fault: $(EQ_GOLDEN) $(EQ_ROUTED)
+	@mkdir -p $(EQ_LAYOUT_DIR)/fault
+	python3 tests/faults/changed_gate.py $(EQ_ROUTED) $(EQ_LAYOUT_DIR)/fault/6_final.v
+	@if bash tools/eqcheck_netlists.sh $(EQ_GOLDEN) $(EQ_LAYOUT_DIR)/fault/6_final.v $(TOP) $(THREADS) \
+	    $(EQ_LAYOUT_DIR)/fault/run > $(EQ_LAYOUT_DIR)/fault/run.log 2>&1; then \
+	    echo "the equivalence proof passed a netlist with a changed gate"; exit 1; \
+	fi
+	@grep -h "Verdict" $(EQ_LAYOUT_DIR)/fault/run.log
+	@grep -q "Verdict: NOT-EQUIVALENT" $(EQ_LAYOUT_DIR)/fault/run.log || { echo "no difference reported"; exit 1; }
