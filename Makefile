@@ -7,7 +7,7 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
-.PHONY: all check signoff synth floorplan place picture check-floorplan equivalence bench model clean sources FORCE
+.PHONY: all check signoff synth floorplan place picture check-floorplan equivalence equivalence-layout equivalence-layout-fault bench model clean sources FORCE
 all: gds
 
 # content stamps: a stage reruns when the content of its inputs changes, not their dates
@@ -37,7 +37,8 @@ bench:
 signoff: $(BUILD)/pnr/6_final.gds sources
 	signoff run signoff/$(TOP).toml
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/6_final.v EQ_DIR=$(BUILD)/equivalence_route
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
+	$(MAKE) equivalence-layout equivalence-layout-fault
 
 clean:
 	rm -rf $(BUILD)/*

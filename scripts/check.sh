@@ -34,7 +34,9 @@ step "layout at full size through detailed routing and fill" make finish THREADS
 step "routed layout checks fail on broken constraints" make route-checks-fault
 step "floorplan and scan targets" make check-floorplan
 step "floorplan targets fail on a bad layout" make check-floorplan-fault
-step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/6_final.v EQ_DIR=build/equivalence_route
+step "equivalence of the placed netlist with the RTL" make equivalence EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/equivalence_place
+step "equivalence of the routed netlist with the placed netlist" make equivalence-layout
+step "equivalence of the routed netlist fails on a changed gate" make equivalence-layout-fault
 step "scan shift through every chain of the routed netlist" make scan-shift
 step "scan shift fails on a cut chain" make scan-shift-fault
 step "four-state simulation from reset" make four-state
