@@ -119,6 +119,17 @@ An earlier layout of this record, before the tap banks moved, read setup
 sign-off's slow corner takes the rules' capacitance times 1.12, which is
 why the stage's last repair aims 0.15 ns past zero.
 
+Equivalence
+-----------
+
+The project's own proofs: the placed netlist is equal to the RTL
+(EQUIVALENT in about two minutes on 4 threads), and the routed netlist to
+the placed one, register by register (EQUIVALENT in 1.5 s; one antenna
+diode that only loads a net is let off). The routed netlist against the RTL
+in one step was still searching after 41 minutes on 8 threads and was
+stopped; the two steps replace it in CI. The sign-off's own equiv (final
+netlist against the synthesized one) and rtl checks pass as well.
+
 Not checked
 -----------
 
