@@ -210,8 +210,11 @@ export VIEWS_DIR
 
 views: $(VIEWS_DIR)/$(TOP)_fast.lib
 
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(PNR_DIR)/6_final.odb flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(PNR_DIR)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	VIEW_CORNER=constraints $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_constraints.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_constraints.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEWS_DIR)/$(TOP).sdc
 	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_slow.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib
