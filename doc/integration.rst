@@ -31,10 +31,9 @@ Power
 
 The block has one supply pair, `VDD` and `VSS`, for the standard cells and
 the SRAMs (`VDD!`, `VDDARRAY!` and `VSS!` of each macro). The grid has
-Metal1 rails, horizontal Metal5 straps 1.2 um wide at a pitch of 75.6 um,
-TopMetal1 vertical straps 2.2 um wide at a pitch of 75.6 um (13.6 um offset
-from the core edge), and Metal5 straps over each SRAM that cross its Metal4
-supply pins. The TopMetal1 straps are the block's supply
+Metal1 rails, TopMetal1 vertical straps 2.2 um wide at a pitch of 75.6 um
+(13.6 um offset from the core edge), and Metal5 straps over each SRAM that
+cross its Metal4 supply pins. The TopMetal1 straps are the block's supply
 pins: the chip feeds them from TopMetal2 straps that cross them, with vias
 wherever the two cross. The sign-off's IR drop analysis assumes TopMetal2
 straps of the same width and pitch, each net's first strap as far from the

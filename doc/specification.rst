@@ -330,11 +330,10 @@ mouth of each channel pushed the CORDIC away from the correlator and cost
 0.7 ns of setup at global route. About 11,000 um2 of fill, free sites for
 some 800 small cells, lies within each of these boxes in the final layout.
 
-The grid has Metal1 rails, horizontal Metal5 straps (1.2 um at a 75.6 um
-pitch) across the core, TopMetal1 vertical straps (2.2 um at a 75.6 um
+The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
 pitch), which are the block's supply pins, and Metal5 straps over each SRAM
 that cross its Metal4 supply pins. The rails join the TopMetal1 straps by
-via stacks. Each core Metal5 strap lies midway between two rails: a strap
-over a rail of the other net blocked that rail's stack, and the grid
-generator then left rail segments unconnected. Signals route on Metal1 to
-Metal5.
+via stacks. The plan's Metal5 straps across the whole core are not built:
+with horizontal Metal5 straps beside the rails' stacks the grid generator
+left rail segments unconnected, and the stacks alone carry the rails.
+Signals route on Metal1 to Metal5.

@@ -17,10 +17,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) \
     -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
-add_pdn_stripe -grid core -layer Metal5 -width $::env(METAL5_STRAP_WIDTH) \
-    -pitch $::env(METAL5_STRAP_PITCH) -offset $::env(METAL5_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Metal5 straps across each SRAM's Metal4 supply pins, close enough that every
 # VDD! and VDDARRAY! segment is crossed in either orientation
