@@ -74,3 +74,10 @@ max = 160
 figure = "bench_engines"
 min = 2
 max = 5
+
+# outline fixed at RTL freeze: 1992.48 x 1534.68 um die, from 60% starting
+# utilization and a width 1.3 times the height
+[[goal]]
+figure = "die_area_um2"
+min = 3057500
+max = 3058200
