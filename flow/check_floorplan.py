@@ -10,6 +10,9 @@ UTILIZATION = 60.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
+# outline fixed at the RTL freeze (specification, floorplan), x1 y1 x2 y2 in um
+DIE = (0.0, 0.0, 1992.48, 1534.68)
+CORE = (10.08, 11.34, 1982.40, 1523.34)
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 16
@@ -163,6 +166,9 @@ def check_settings(report):
     report.item("setting CORE_UTILIZATION", abs(utilization - UTILIZATION) < 1e-6, f"{utilization:g}")
     ratio = float(setting("DIE_ASPECT_RATIO"))
     report.item("setting DIE_ASPECT_RATIO", abs(ratio - ASPECT_RATIO) < 1e-6, f"{ratio:g}")
+    for name, fixed in (("DIE_AREA", DIE), ("CORE_AREA", CORE)):
+        value = tuple(float(word) for word in setting(name).split())
+        report.item(f"setting {name}", same_box(value, fixed), " ".join(f"{v:g}" for v in value))
     top = setting("MAX_ROUTING_LAYER")
     report.item("setting MAX_ROUTING_LAYER", top == TOP_SIGNAL_LAYER, top)
     bottom = setting("MIN_ROUTING_LAYER")
@@ -174,6 +180,21 @@ def check_settings(report):
     halo = float(setting("MACRO_HALO"))
     report.item("setting MACRO_HALO", halo > 0, f"{halo:g} um")
     return halo
+
+
+def same_box(box, fixed):
+    return len(box) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(box, fixed))
+
+
+def box_text(box):
+    return f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) um"
+
+
+def check_outline(report, design, sizes, stage):
+    die = tuple(design["die"])
+    report.item(f"die outline at {stage}", same_box(die, DIE), f"{box_text(die)}, fixed {box_text(DIE)}")
+    core = core_box(design, sizes)
+    report.item(f"core outline at {stage}", same_box(core, CORE), f"{box_text(core)}, fixed {box_text(CORE)}")
 
 
 def core_box(design, sizes):
@@ -414,12 +435,14 @@ def main():
     sizes, blocks = read_lef_sizes(lefs)
 
     floorplan = read_def(sys.argv[1], want_nets=False)
+    check_outline(report, floorplan, sizes, "the floorplan")
     core = core_box(floorplan, sizes)
     first = utilization(floorplan, sizes, core)
     report.item("utilization at first placement", abs(first - UTILIZATION) <= UTILIZATION_TOLERANCE,
                 f"{first:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
 
     placed = read_def(sys.argv[2], want_nets=True)
+    check_outline(report, placed, sizes, "placement")
     x1, y1, x2, y2 = placed["die"]
     ratio = (x2 - x1) / (y2 - y1)
     report.item("die width over height", abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,

@@ -90,8 +90,19 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+puts [format "derived: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# the outline is fixed: the settings' die and core, not the derivation above
+lassign $::env(DIE_AREA) die_x1 die_y1 die_x2 die_y2
+lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+set die_width [expr {$die_x2 - $die_x1}]
+set die_height [expr {$die_y2 - $die_y1}]
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+puts [format "fixed: core %.2f x %.2f um (utilization %.2f%%), die %.2f x %.2f um" \
+    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height]
 set pair_width [expr {2 * [to_um [[[dict get $banks 0 ref] getMaster] getWidth]] + $::env(MACRO_HALO)}]
 if {2 * ($pair_width + 2 * $::env(MACRO_HALO)) > $core_width} {
     error [format "two bank pairs of %.2f um and their halos do not fit across a core %.2f um wide" \
@@ -99,8 +110,8 @@ if {2 * ($pair_width + 2 * $::env(MACRO_HALO)) > $core_width} {
 }
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    -die_area $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA)
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

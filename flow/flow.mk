@@ -32,6 +32,11 @@ export PNR_THREADS := 8
 export CORE_UTILIZATION := 60
 export DIE_ASPECT_RATIO := 1.3
 export CORE_MARGIN := 10
+# outline fixed at the RTL freeze (specification, floorplan): die and core as
+# x1 y1 x2 y2 in um, derived once from the cell area at CORE_UTILIZATION,
+# DIE_ASPECT_RATIO and CORE_MARGIN; the floorplan prints that derivation again
+export DIE_AREA := 0 0 1992.48 1534.68
+export CORE_AREA := 10.08 11.34 1982.40 1523.34
 export MACRO_HALO := 20
 export TAP_CHANNEL := 400
 export GCELL_SIZE := 7.2
@@ -101,7 +106,7 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 export GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_CHANNEL) $(GCELL_SIZE) $(GCELL_INSET) \
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_AREA) $(CORE_AREA) $(MACRO_HALO) $(TAP_CHANNEL) $(GCELL_SIZE) $(GCELL_INSET) \
     $(HOLD_ROWS) $(HOLD_ROW_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(IO_PLACER_H) $(IO_PLACER_V) \
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY) \
     $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(OPENING_KEEPOUT) $(OPENING_REACH) $(TIE_SEPARATION) $(SCAN_ENABLE_BUFFER) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
@@ -182,7 +187,8 @@ run-tcl:
 	$(if $(TCL),,$(error TCL names the script))
 	$(PNR) $(TCL)
 
-# the same check must refuse a layout with a turned macro, a wider die and a pin on the wrong edge
+# the same check must refuse a layout with a turned macro, a wider die and a pin on the wrong edge,
+# and one whose die is one site narrower than the fixed outline
 check-floorplan-fault: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	@mkdir -p $(PNR_DIR)/fault
 	python3 tests/faults/bad_floorplan.py $(PNR_DIR)/3_place.def $(PNR_DIR)/fault/3_place.def
@@ -194,6 +200,13 @@ check-floorplan-fault: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	@for item in "macro orientations" "die width over height" "pins on their edges"; do \
 	    grep -q "^FAIL  $$item" $(PNR_DIR)/fault/check_floorplan.log || { echo "not refused: $$item"; exit 1; }; \
 	done
+	python3 tests/faults/narrow_die.py $(PNR_DIR)/3_place.def $(PNR_DIR)/fault/narrow_3_place.def
+	@if python3 flow/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/fault/narrow_3_place.def \
+	    > $(PNR_DIR)/fault/check_narrow.log; then \
+	    echo "check_floorplan passed a die one site narrower"; exit 1; \
+	fi
+	@grep "^FAIL" $(PNR_DIR)/fault/check_narrow.log
+	@grep -q "^FAIL  die outline at placement" $(PNR_DIR)/fault/check_narrow.log || { echo "not refused: die outline"; exit 1; }
 
 # supply feed points of the final layout, for the sign-off's IR drop analysis
 sources: $(PNR_DIR)/$(TOP).sources.toml
