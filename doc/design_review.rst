@@ -154,3 +154,71 @@ Cases found later
        status bit, no results and no place in the result order; a dropped
        reference leaves no valid reference.
      - `malformed` (the `tail` case) and `resets`
+
+Findings on the ECO plan
+------------------------
+
+The plan of the ECO revision (the specification's section on lag-step
+damping) was reviewed in the same way before its patch was written, by a
+reviewer with no part in it who was given the requirements and the plan. The
+fixes are in that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The layout script's only input was the patched RTL's synthesis
+       netlist, which keeps register names only. Its gates cannot be matched
+       to the base, and taking over the changed registers' cones means at
+       least the 21-bit subtraction of every engine, or all of `lag_update`
+       (3 x 1,660 cells), against the limit of 400.
+     - high
+     - The script builds the new cells itself on the base database, finding
+       the registers by their RTL names. The patched RTL's netlist is only
+       the reference of the equivalence proof.
+     - flow/eco.tcl; the sign-off's equiv check of the ECO revision and the
+       project's equivalence run against the patched RTL
+   * - E2
+     - With `flip` formed in the second stage, four gate delays (XOR, AND,
+       buffer, multiplexer) come ahead of the ripple subtraction from
+       `step` to `moved`, whose slack in the base layout was 0.88 ns at the
+       slow corner with ideal clocks.
+     - medium
+     - `flip` is formed in the first stage from the phase's sign bit,
+       `GAIN` and the pass number, and registered (`step_flip`); the second
+       stage gains only the multiplexer.
+     - setup at the slow corner in the ECO revision's sign-off
+   * - E3
+     - Both revisions read the same `ID`, so software and the testbench
+       cannot tell whether damping is present, although the results differ
+       (θ = 4096, `GAIN` = 2048, +0.25 sample: lag 0 after four passes
+       against lag 256 after three).
+     - medium
+     - The ECO revision reads revision 2 (0x5DE0_02NN).
+     - ECO testbench, `apb` run (`ID` value)
+   * - E4
+     - The plan placed new cells in free sites, but every free site of the
+       routed base holds filler, and it did not say whether filler counts
+       toward the 400 cells.
+     - low
+     - Filler is taken out only around the new cells' places and filled
+       again afterwards; filler is not counted in the 400, and its removal
+       is reported apart.
+     - flow/eco.tcl log and the ECO run record
+   * - E5
+     - The plan listed the lag, pass count and converged flag as changing,
+       but not the low flag: with θ = 1024, `GAIN` = 8192, a 10-sample
+       delay and `FLOOR` = 0, window 7 of the base ends below the floor at
+       lag 20482 after two passes, while the ECO revision converges in pass
+       1 with low = 0.
+     - low
+     - The specification lists the low flag and the lag of a window that
+       ends below the floor among what changes.
+     - ECO testbench: every result field is compared with the patched
+       model

@@ -162,7 +162,8 @@ Offset   Name          Access  Reset    Fields
 0x02C    `LINES`       RO      0        15:0 tracking lines accepted, 31:16 malformed
 =======  ============  ======  =======  =================================================
 
-Note 1: `ID` reads 0x5DE0_01NN with NN = `ENGINES`.
+Note 1: `ID` reads 0x5DE0_01NN in the base revision and 0x5DE0_02NN in the
+ECO revision, with NN = `ENGINES`.
 
 `STATUS` fields:
 
@@ -308,3 +309,17 @@ malformed line                             dropped, `STATUS.line_error` set
 tracking line with no reference            consumed, no result, `STATUS.no_reference` set
 two writes of one register, APB and core   for RW1C bits, a set wins over a clear
 =========================================  ==================================================
+
+ECO revision
+------------
+
+The ECO revision (`salzburg_de-eco`) has the same ports, pins, stream
+formats, registers, resets and order rules as the base revision. Two things
+differ at the ports:
+
+* `ID` reads revision 2 (0x5DE0_02NN).
+* The search halves a lag step whose sign differs from the step before it in
+  the same window, as the specification's ECO section sets out bit-exactly.
+  For the same lines and registers, a result's lag, pass count, converged
+  flag and low flag can therefore differ from the base revision's. Results
+  still leave in dealing order, one per window, with the same format.

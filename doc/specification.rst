@@ -273,7 +273,11 @@ die                        1992.48 x 1534.68 um (3,057,819 um2)
 The RTL is frozen at commit a215d2d, the last change to rtl/, and the outline
 above is the one that 60% starting utilization and the 1.3 ratio give for
 it. A later change of the RTL needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. The flow takes this die and its core (10.08 um
+and 11.34 um in from the die's edges, a whole number of sites and rows) as
+fixed values rather than deriving them on each run. The floorplan stage
+still prints the derivation for comparison, and the floorplan check refuses
+a layout whose die or core differs from them.
 
 Engines 0 and 1 take the north-west and north-east quadrants and engine 2
 the south-west. Each engine's reference and frame banks sit side by side
@@ -337,3 +341,104 @@ via stacks. The plan's Metal5 straps across the whole core are not built:
 with horizontal Metal5 straps beside the rails' stacks the grid generator
 left rail segments unconnected, and the stacks alone carry the rails.
 Signals route on Metal1 to Metal5.
+
+ECO revision: lag-step damping
+------------------------------
+
+The ECO revision (`salzburg_de-eco`) damps lag oscillation. Near the push
+focus a window's search can step across the true lag and back, pass after
+pass, when the programmed gain is too high for the local carrier. The ECO
+revision halves a lag step whose sign differs from the sign of the step
+before it in the same window. The base revision has no damping, and both
+revisions are delivered. Everything not stated here is as in the base
+revision.
+
+**Step and sign.** The step of a pass is `step = (GAIN * phase) >>> 12`, the
+20-bit two's complement value that the lag update subtracts from L. Its sign
+is its sign bit: a negative step has sign 1, and a zero or positive step has
+sign 0. Since the shift keeps the sign of the product, the sign is 1 exactly
+when the phase is negative and `GAIN` is not 0.
+
+**Damping.** Each engine's `lag_update` holds one previous-sign flop,
+`last_sign`. In passes 2 to 4 of a window, a step whose sign differs from
+`last_sign` is halved before it is subtracted:
+
+.. code-block:: none
+
+   flip = (pass != 1) and (sign(step) != last_sign)
+   used = flip ? step >>> 1 : step
+   next = clamp(L - used, -LIMIT, +LIMIT)
+
+The halving rounds toward minus infinity, like every shift in this
+specification: a step of +5 becomes +2, +1 becomes 0, -1 stays -1 and -5
+becomes -3. A halved step keeps its sign. The first pass of a window is
+never halved, and the halving is not carried on: a step with the same sign as
+the one before is taken whole. Every pass that reaches the lag update, a
+pass below the floor included, loads `last_sign` with its step's sign. The
+phase, the converged flag, the floor test and the end of a window are
+computed as in the base revision, so only `next` changes directly. Through
+it the lags of later passes and windows change, and with them the pass
+counts, the converged and low flags, and the lag that a window below the
+floor returns.
+
+**Reset, BIST and flush.** A core reset clears `last_sign`. BIST and the
+flush that BIST entry causes neither clear nor load it, and a flushed pass
+does not load it. The flop is read only by the second and later passes of the
+window whose first pass loaded it, so its value after a reset, BIST, a dropped
+line or a new line never reaches a result.
+
+**Identity.** The `ID` register of the ECO revision reads revision 2
+(0x5DE0_02NN), so that software can tell the revisions apart. Stream
+formats, the other registers, latencies and throughput are unchanged.
+
+**Example.** With `GAIN` twice the value of 2^22 / θ, each step of the base
+revision moves L twice as far as the phase asks, to the mirror image of L
+across the true lag, and a window ends after four passes without
+converging. In the ECO revision the second step flips sign and is halved,
+which lands on the true lag, and the third pass converges. With θ = 4096,
+`GAIN` = 2048 and a delay of +0.25 sample, the base steps are -512, +512,
+-512 and +512 and the window ends at 0, not converged. The ECO revision
+halves the second step to +256 and converges at 256 in the third pass.
+
+**Logic.** The step register and the pass number travel together in the
+lag update's first stage. The first stage of the base revision has slack
+to spare, while the path from `step` through the ripple subtraction to
+`moved` had 0.88 ns at the slow corner with ideal clocks in the base
+revision's routed layout, too little for the four gates of `flip` ahead of
+the subtraction. `flip` is therefore formed in the first stage from the
+phase's sign bit, `GAIN` and the pass number, and registered beside `step`.
+Each engine gains:
+
+* `step_flip`, a scan flop with the core reset, loaded in every cycle with
+  `(pass != 1) and ((phase < 0 and GAIN != 0) != last_sign)`, about nine
+  gates;
+* `last_sign`, a scan flop with the core reset, loaded with step bit 19
+  when the step is valid and held otherwise, through a 2-input multiplexer;
+* 19 two-input multiplexers, selected by `step_flip` through one buffer,
+  that give bit i or bit i + 1 of `step` to bits 0 to 18 of the subtrahend;
+  bit 19 is unchanged.
+
+That is about 33 cells an engine. The `ID` change adds about a dozen cells
+at `answer_data` bits 8 and 9 in `control_registers`, so about 110 cells in
+all. The path from `step` to `moved` gains one multiplexer (about 0.25 ns).
+
+**Layout ECO.** The ECO revision is made from the base revision's final
+routed database by a script (flow/eco.tcl). No tool computes a functional
+patch, and a new synthesis keeps only the register names, so the script
+builds the new cells itself: it finds the `step`, `step_pass`, `step_valid`
+and `answer_data` registers and the lag update's inputs by their RTL names,
+puts the multiplexers on the `step` nets ahead of the subtraction's existing
+loads, and adds the rest as listed above. The patched RTL's synthesis
+netlist is the reference that the ECO netlist is proved equal to.
+
+Macros, pins, the power grid and the clock tree are frozen. Filler is taken
+out only within 40 um of each engine's `step` registers and of the
+`answer_data` registers, the new cells are placed in the sites so freed,
+and that area is filled again. Each new flop joins the clock leaf net of its
+engine's `step` registers, with no clock-tree cell added, moved or resized,
+and is stitched into the scan chain of those registers next to one of them,
+so that the chain grows by two flops. Global and detailed routing then run
+incrementally on the changed nets, followed by the GDS. At most 400 logic
+cells may be added or moved in all; filler is not counted, and its
+removal and refill are reported apart. The revision is signed off with the
+same limits as the base.
