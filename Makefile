@@ -23,6 +23,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 model:
 	python3 model/make_cases.py

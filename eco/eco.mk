@@ -1,0 +1,51 @@
+# ECO revision: the frozen sources copied to build/eco/src, then the patches in eco/ applied there
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-sources eco-synth eco-layout
+
+$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv),))
+
+$(ECO_SRC)/applied: $(call stamp,eco_sources)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# synthesis of the patched RTL, the reference of the ECO netlist's equivalence
+eco-synth: $(ECO_SRC)/applied
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# layout ECO on the base's final routed database
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+export ECO_MAX_FANOUT := 8
+export ECO_FILL_REACH := 40
+# clock leaves with room are searched at these distances from the new cells, in um
+export ECO_CLOCK_REACH := 60 120 240 400
+
+$(eval $(call content_stamp,eco_layout,$(PNR_SDC) flow/setup.tcl flow/eco.tcl flow/route_checks.tcl,$(ECO_MAX_FANOUT) $(ECO_FILL_REACH) $(ECO_CLOCK_REACH) $(ROUTING_LAYER_ADJUSTMENTS) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+
+$(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v &: $(PNR_DIR)/6_final.odb $(call stamp,eco_layout)
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
+	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
+	ECO_BASE=$(PNR_DIR) RESULTS_DIR=$(ECO_PNR_DIR) $(PNR) flow/eco.tcl > $(ECO_PNR_DIR)/logs/eco.log 2>&1 || \
+	    { rm -f $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def; tail -30 $(ECO_PNR_DIR)/logs/eco.log; exit 1; }
+	@grep -h -E "^(engine|identity|branch|ECO cells|nets rerouted|router violations|unrouted|extracted|routed layout)" $(ECO_PNR_DIR)/logs/eco.log
+
+$(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.def $(call stamp,pnr_gds)
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(ECO_PNR_DIR)/logs/6_gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_PNR_DIR)/logs/6_gds.log; exit 1; }
+
+eco-layout: $(ECO_PNR_DIR)/6_final.gds
+
+# model, vectors and bench of the ECO revision
+-include eco/model.mk
