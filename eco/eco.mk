@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco-sources eco-synth eco-layout
+.PHONY: eco eco-sources eco-synth eco-layout
 
 $(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv),))
 
@@ -45,7 +45,14 @@ $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(ECO_PNR_DIR)/logs/6_gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO_PNR_DIR)/logs/6_gds.log; exit 1; }
 
-eco-layout: $(ECO_PNR_DIR)/6_final.gds
+eco-layout: $(ECO_PNR_DIR)/6_final.gds $(ECO_PNR_DIR)/$(TOP).sources.toml
+
+# the grid is frozen, so these equal the base's feed points
+$(ECO_PNR_DIR)/$(TOP).sources.toml: $(ECO_PNR_DIR)/6_final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $(STRAP_PITCH) $@
+
+# the whole ECO revision: patched sources and their synthesis, then the layout
+eco: eco-synth eco-layout
 
 # model, vectors and bench of the ECO revision
 -include eco/model.mk

@@ -66,8 +66,8 @@ export ENGINE_REGION_GAP := 60
 # power grid
 export RAIL_WIDTH := 0.44
 export STRAP_WIDTH := 2.2
-export STRAP_PITCH := 75.6
-export STRAP_OFFSET := 13.6
+export STRAP_PITCH := 151.2
+export STRAP_OFFSET := 2.0
 export MACRO_STRAP_WIDTH := 2.0
 export MACRO_STRAP_PITCH := 10.0
 
