@@ -1,0 +1,2 @@
+00000080
+00000008

@@ -1,0 +1,5 @@
+2000
+0400
+0100
+7fff
+0000

@@ -1,0 +1,2 @@
+000001c0
+00000030

@@ -1,0 +1,2 @@
+00000140
+00000020

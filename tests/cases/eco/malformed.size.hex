@@ -1,0 +1,2 @@
+00000164
+00000018

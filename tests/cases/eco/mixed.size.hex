@@ -1,0 +1,2 @@
+00000340
+00000060

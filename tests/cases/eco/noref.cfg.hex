@@ -1,0 +1,5 @@
+2000
+0200
+0080
+7fff
+0000

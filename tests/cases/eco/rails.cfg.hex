@@ -1,0 +1,5 @@
+2000
+0200
+0000
+7fff
+0000

@@ -1,0 +1,2 @@
+00000100
+00000018

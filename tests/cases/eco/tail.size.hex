@@ -1,0 +1,2 @@
+000000e2
+00000008

@@ -1,0 +1,2 @@
+00000680
+000000c0
