@@ -2,7 +2,7 @@
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/func.sdc
-SYNTH_STAMP := $(notdir $(SYNTH_DIR))
+SYNTH_STAMP := $(subst /,_,$(SYNTH_DIR))
 
 $(eval $(call content_stamp,$(SYNTH_STAMP),$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(TOP) ENGINES=$(ENGINES) $(shell gatesyn --version)))
 
