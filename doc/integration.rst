@@ -31,15 +31,23 @@ Power
 
 The block has one supply pair, `VDD` and `VSS`, for the standard cells and
 the SRAMs (`VDD!`, `VDDARRAY!` and `VSS!` of each macro). The grid has
-Metal1 rails, TopMetal1 vertical straps 2.2 um wide at a pitch of 75.6 um
-(13.6 um offset from the core edge), and Metal5 straps over each SRAM that
-cross its Metal4 supply pins. The TopMetal1 straps are the block's supply
-pins: the chip feeds them from TopMetal2 straps that cross them, with vias
-wherever the two cross. The sign-off's IR drop analysis assumes TopMetal2
-straps of the same width and pitch, each net's first strap as far from the
-die's bottom edge as its first TopMetal1 strap is from the left edge, and a
-feed point at every crossing of two straps of one net (520 for each net). The static IR drop limit of 3% per rail is the
-block's share; the chip's own drop adds to it.
+Metal1 rails, vertical TopMetal1 straps 2.2 um wide, and Metal5 straps over
+each SRAM that cross its Metal4 supply pins. The TopMetal1 straps of each
+net lie at a pitch of 151.2 um, VDD and VSS interleaved 75.6 um apart, the
+first VSS strap centred 2.0 um inside the core's west edge: 13 VDD and
+14 VSS straps.
+They are the block's supply pins, and the chip feeds them from TopMetal2
+straps that cross them, with vias wherever the two cross. The specification
+derives the grid.
+
+The static IR drop limit is 3% per rail for the chip. The block keeps 1%
+and leaves 2% to the chip's TopMetal2 grid, bumps and package; the routed
+block drops 0.216% on VDD and 0.160% on VSS at the workload's power. That
+figure assumes TopMetal2 straps of the same width and pitch as the block's
+TopMetal1 straps, each net's first one as far from the die's bottom edge as
+its first TopMetal1 strap is from the left edge, and a feed point at every
+crossing of two straps of one net (130 for VDD, 140 for VSS). A chip grid
+with fewer crossings raises the block's drop.
 
 Clocks and resets
 -----------------

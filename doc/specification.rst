@@ -327,20 +327,78 @@ For the functional change planned after this revision, registers keep
 their RTL names through synthesis and layout, the scan chains can be traced
 and re-stitched from the database by location (flow/scan.tcl,
 scripts/scan_shift.py), and each clock leaf is a net of its own that a
-script can read and extend. Each engine's `lag_update` (about 1,660 cells)
+script can read and extend. The clock tree's leaves drive at most seven
+registers, one fewer than the libraries' fanout limit, so that every leaf
+can take one more flop without a new tree cell. With eight, the leaves
+near engine 2's `lag_update` were all full and the nearest with room lay
+461 um away. Each engine's `lag_update` (about 1,660 cells)
 lies within some 170 x 170 um of the middle band beside its `cordic` and
 `search_control`, not beside its banks as the plan has it: a fence at the
 mouth of each channel pushed the CORDIC away from the correlator and cost
 0.7 ns of setup at global route. About 11,000 um2 of fill, free sites for
 some 800 small cells, lies within each of these boxes in the final layout.
 
-The grid has Metal1 rails, TopMetal1 vertical straps (2.2 um at a 75.6 um
-pitch), which are the block's supply pins, and Metal5 straps over each SRAM
-that cross its Metal4 supply pins. The rails join the TopMetal1 straps by
-via stacks. The plan's Metal5 straps across the whole core are not built:
-with horizontal Metal5 straps beside the rails' stacks the grid generator
-left rail segments unconnected, and the stacks alone carry the rails.
-Signals route on Metal1 to Metal5.
+Power grid
+----------
+
+The grid has Metal1 rails (0.44 um) along the rows, TopMetal1 straps of VDD
+and VSS that cross the whole core from south to north, and Metal5 straps
+over each SRAM. The TopMetal1 straps are the block's supply pins. Each rail
+joins every strap of its net that crosses it through a stack of vias from
+Metal1 to TopMetal1, and each SRAM's Metal4 supply pins join its Metal5
+straps, which join the TopMetal1 straps above. Signals route on Metal1 to
+Metal5.
+
+The static IR drop limit is 3% of the supply on each rail for the chip.
+The block keeps 1% (12 mV at 1.2 V), and the chip's TopMetal2 grid, bumps
+and package have the other 2%. The grid is sized from the following
+figures, taken from the workload's power analysis and the drop analysis of
+the routed layout with straps at the platform's stock pitch of 75.6 um.
+
+=========================================  ===================================
+Quantity                                   Value
+=========================================  ===================================
+power at the workload (typical, 1.2 V)     82.0 mW, 68.3 mA
+through the rails' via stacks              62.2 mA (the SRAMs draw 7.4 mW)
+via stack, Metal1 to TopMetal1             4 x (20 ohm / 5 cuts) + 4 ohm / 2
+                                           cuts = 18 ohm
+current per stack at a 75.6 um pitch       15 uA on average, 59 uA at most
+rail                                       0.135 ohm/sq / 0.44 um
+                                           = 0.31 ohm/um
+=========================================  ===================================
+
+The drop is mostly that of the via stacks. A stack carries the current of a
+rail over one pitch P, so the worst stack at pitch P carries about
+59 uA x P / 75.6 um and drops 18 ohm times that, and the rail adds the drop
+of a line fed from both ends, at most about 0.7 mV at twice the stock pitch.
+The TopMetal1 strap itself, fed by the chip at every TopMetal2 crossing,
+adds little (0.21 mA at most in any segment). The current limits are far
+off: 12 uA a cut against 0.4 mA, and 0.1 mA/um of TopMetal1 against 15.
+
+Three bounds then set the pitch. The drop stays within the block's 1% up to
+a pitch of about 400 um. Each SRAM must be crossed by at least two straps of
+each net, so that its macro grid is fed from both ends, and the narrowest
+SRAM (256x32) is 416.64 um wide, which bounds the pitch at 208 um. Below
+that, every strap costs routing: its via stacks block about six tracks of
+Metal2 and of Metal4 over the core's full height. The pitch is therefore
+151.2 um for each net, with VDD and VSS straps interleaved 75.6 um apart,
+the largest multiple of the stock pitch within these bounds. The width stays
+at 2.2 um, since it sets the five cuts of each via layer in the stack, and
+the first strap is centred 2.0 um inside the core's west edge, so that no rail end
+is more than about half a pitch from a strap of its net. In the routed
+layout this gives a drop of 0.216% on VDD and 0.160% on VSS, and the global
+router counts 3% more Metal2 and Metal4 capacity than with the stock pitch.
+The budget leaves the chip 2% on each rail; by these figures 2.78% on VDD
+and 2.84% on VSS of the 3% limit are left.
+
+The core carries no Metal5 straps. Metal5 runs in the same direction as the
+rails, so a core strap on Metal5 meets only the rail under it and feeds only
+that one; the other rails still draw their current through their own
+stacks to TopMetal1. A trial layout with Metal5 straps 1.2 um wide at a
+75.6 um pitch across the core, joined to the TopMetal1 straps, gave a drop
+of 0.103% on VDD and 0.107% on VSS against 0.103% and 0.099% without them,
+and took 4.7% of the Metal5 routing capacity, which the pass-through needs
+over the SRAMs (runs/07_power_grid.rst).
 
 ECO revision: lag-step damping
 ------------------------------
@@ -432,12 +490,15 @@ loads, and adds the rest as listed above. The patched RTL's synthesis
 netlist is the reference that the ECO netlist is proved equal to.
 
 Macros, pins, the power grid and the clock tree are frozen. Filler is taken
-out only within 40 um of each engine's `step` registers and of the
-`answer_data` registers, the new cells are placed in the sites so freed,
-and that area is filled again. Each new flop joins the clock leaf net of its
-engine's `step` registers, with no clock-tree cell added, moved or resized,
-and is stitched into the scan chain of those registers next to one of them,
-so that the chain grows by two flops. Global and detailed routing then run
+out only within 40 um of the new cells' places, the new cells are placed in
+the sites so freed, and that area is filled again. The gates that read the
+`GAIN` and phase registers sit beside those registers, since their outputs
+also feed the multiplier, and the rest beside `step[19]`. Each new flop
+joins the nearest clock leaf of its engine's gated clock that has room for
+it, with no clock-tree cell added, moved or resized, and the nearest reset
+and scan enable branches with room; a full scan enable or reset tree gets
+one new buffer. Both flops are stitched into the scan chain of `step[19]`
+right after it, so that the chain grows by two flops. Global and detailed routing then run
 incrementally on the changed nets, followed by the GDS. At most 400 logic
 cells may be added or moved in all; filler is not counted, and its
 removal and refill are reported apart. The revision is signed off with the
