@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco eco-sources eco-synth eco-layout
+.PHONY: eco eco-sources eco-synth eco-layout eco-scan-shift eco-equivalence
 
 $(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv),))
 
@@ -53,6 +53,15 @@ $(ECO_PNR_DIR)/$(TOP).sources.toml: $(ECO_PNR_DIR)/6_final.def scripts/power_sou
 
 # the whole ECO revision: patched sources and their synthesis, then the layout
 eco: eco-synth eco-layout
+
+# scan shift through every chain of the ECO netlist, the new flops included
+eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_DIR=$(ECO_DIR)/eco_scan_shift
+
+# the routed ECO netlist proved equal to the patched RTL
+eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_PNR_DIR)/6_final.v EQ_DIR=$(ECO_DIR)/eco_eqcheck \
+	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # model, vectors and bench of the ECO revision
 -include eco/model.mk

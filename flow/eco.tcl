@@ -382,7 +382,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     }
     lappend touched {*}$clocks $reset $scan_enable
     set flip [new_net "$escaped.step_flip"]
-    set flip_flop [new_cell sg13g2_sdfrbpq_1 "$escaped.step_flip\$_DFF_PN0_" $anchor \
+    set flip_flop [new_cell sg13g2_sdfrbpq_2 "$escaped.step_flip\$_DFF_PN0_" $anchor \
         [list D $flip_next CLK [lindex $clocks 0] RESET_B $reset SCE $scan_enable Q $flip]]
     set last_flop [new_cell sg13g2_sdfrbpq_1 "$escaped.last_sign\$_DFFE_PN0P_" $anchor \
         [list D $last_next CLK [lindex $clocks 1] RESET_B $reset SCE $scan_enable Q $last_sign]]
@@ -402,13 +402,13 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     connect_pin $last_flop SCD $flip
     connect_pin $successor SCD $last_sign
 
-    # halved step: bit i + 1 in place of bit i; the flop selects the low bits,
-    # which start the subtraction's carry, and two buffers the rest
-    set selects [lrepeat 5 $flip]
-    foreach group {0 1} {
+    # halved step: bit i + 1 in place of bit i; the low bits start the
+    # subtraction's carry, so their select buffer is the strongest
+    set selects {}
+    foreach {group master count} {0 sg13g2_buf_8 7 1 sg13g2_buf_4 6 2 sg13g2_buf_4 6} {
         set net [new_net "${name}_select_$group"]
-        new_cell sg13g2_buf_4 "${name}_select_buffer_$group" $anchor [list A $flip X $net]
-        lappend selects {*}[lrepeat 7 $net]
+        new_cell $master "${name}_select_buffer_$group" $anchor [list A $flip X $net]
+        lappend selects {*}[lrepeat $count $net]
     }
     for {set bit 0} {$bit < 19} {incr bit} {
         set used [new_net "${name}_used_$bit"]

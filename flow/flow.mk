@@ -80,7 +80,8 @@ export SCAN_CLOCK_CHAINS := 15 1
 export SCAN_ENABLE_BUFFER := sg13g2_buf_16
 
 # clock tree
-export CTS_CLUSTER_SIZE := 8
+# one sink of every leaf is left free for the ECO revision's flops
+export CTS_CLUSTER_SIZE := 7
 export SRAM_CLOCK_ADVANCE := 0.5
 export SRAM_CLOCK_BUFFER := sg13g2_buf_4
 export SRAM_CLOCK_BUFFER_DELAY := 0.12
