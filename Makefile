@@ -34,12 +34,14 @@ check:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-# every level from the RTL to GDS, the whole sign-off, then the project's own checks
-signoff: $(BUILD)/pnr/6_final.gds sources
+# both revisions from the RTL to GDS, the whole sign-off of each, then the project's own checks
+signoff: $(BUILD)/pnr/6_final.gds sources eco
 	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP)_eco.toml
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) equivalence-layout equivalence-layout-fault
+	$(MAKE) eco-model eco-equivalence eco-scan-shift
 
 clean:
 	rm -rf $(BUILD)/*

@@ -42,6 +42,12 @@ step "scan shift fails on a cut chain" make scan-shift-fault
 step "four-state simulation from reset" make four-state
 step "four-state simulation fails on a lost reset" make four-state-fault
 step "early sign-off on the placed layout" verdict_ok run signoff/salzburg_de.toml --early build/pnr/3_place.def
+step "ECO: patched model self-test and vectors" make eco-model
+step "ECO sign-off: design, bench, coverage, mutants" verdict_ok run signoff/salzburg_de_eco.toml --only design,bench,coverage,mutants
+step "ECO layout on the base's routed database" make eco-layout THREADS="$threads"
+step "ECO: ports, pins, pin order and outline frozen" verdict_ok run signoff/salzburg_de_eco.toml --only frozen
+step "ECO: equivalence of the routed netlist with the patched RTL" make eco-equivalence THREADS="$threads"
+step "ECO: scan shift through every chain" make eco-scan-shift
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
