@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco eco-sources eco-synth eco-layout eco-scan-shift eco-equivalence
+.PHONY: eco eco-sources eco-synth eco-layout eco-scan-shift eco-equivalence eco-views compare-views compare-views-fault hand-off
 
 $(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv),))
 
@@ -62,6 +62,29 @@ eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
 eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied
 	$(MAKE) equivalence EQ_NETLIST=$(ECO_PNR_DIR)/6_final.v EQ_DIR=$(ECO_DIR)/eco_eqcheck \
 	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# hand-off views of the ECO revision, and both revisions' pins and abstract held equal
+ECO_VIEWS_DIR := $(ECO_PNR_DIR)/views
+
+eco-views: $(ECO_PNR_DIR)/6_final.gds
+	$(MAKE) views VIEW_SOURCE_DIR=$(ECO_PNR_DIR) VIEW_SPEF=$(ECO_PNR_DIR)/6_final.spef VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+compare-views: views eco-views
+	python3 scripts/compare_views.py $(TOP) $(VIEWS_DIR) $(ECO_VIEWS_DIR)
+
+# the comparison must refuse an ECO layout with one pin moved by a track
+compare-views-fault: views eco-views
+	@rm -rf $(ECO_DIR)/fault && mkdir -p $(ECO_DIR)/fault/views
+	python3 tests/faults/moved_pin.py $(ECO_PNR_DIR)/6_final.def $(ECO_DIR)/fault/6_final.def
+	python3 scripts/pin_order.py $(ECO_DIR)/fault/6_final.def $(ECO_DIR)/fault/views/$(TOP)_pins.csv
+	@cp $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/fault/views/
+	@if python3 scripts/compare_views.py $(TOP) $(VIEWS_DIR) $(ECO_DIR)/fault/views > $(ECO_DIR)/fault/compare.log; then \
+	    echo "compare_views passed a moved pin"; exit 1; \
+	fi
+	@grep "^FAIL" $(ECO_DIR)/fault/compare.log
+	@grep -q "^FAIL  pin pass_out_data\[0\]" $(ECO_DIR)/fault/compare.log || { echo "pass_out_data[0] is not named"; exit 1; }
+
+hand-off: compare-views compare-views-fault
 
 # model, vectors and bench of the ECO revision
 -include eco/model.mk

@@ -215,21 +215,31 @@ sources: $(PNR_DIR)/$(TOP).sources.toml
 $(PNR_DIR)/$(TOP).sources.toml: $(PNR_DIR)/6_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $(STRAP_PITCH) $@
 
-# hand-off views: abstract LEF, Liberty at both corners, SDC, netlist and SPEF
-VIEWS_DIR ?= $(PNR_DIR)/views
-export VIEWS_DIR
+# hand-off views: abstract LEF, Liberty at both corners, SDC by mode, pin
+# order, netlist, SPEF and GDS, of the base layout or, with VIEW_SOURCE_DIR
+# and VIEW_SPEF, of another final layout
+VIEW_SOURCE_DIR ?= $(PNR_DIR)
+VIEW_SPEF ?= $(PNR_DIR)/5_route.spef
+VIEWS_DIR ?= $(VIEW_SOURCE_DIR)/views
+export VIEWS_DIR VIEW_SOURCE_DIR VIEW_SPEF
+VIEW_LOGS := $(VIEW_SOURCE_DIR)/logs
 
-views: $(VIEWS_DIR)/$(TOP)_fast.lib
+views: $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_pins.csv
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(PNR_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
-	VIEW_CORNER=constraints $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_constraints.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_constraints.log; exit 1; }
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc &: $(VIEW_SOURCE_DIR)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEWS_DIR) $(VIEW_LOGS)
+	VIEW_CORNER=constraints VIEW_MODE=func $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_constraints.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_constraints.log; exit 1; }
+	VIEW_CORNER=constraints VIEW_MODE=shift $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_shift.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_shift.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEWS_DIR)/$(TOP).sdc
-	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_slow.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW_SPEF)
+	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_slow.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_slow.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib
-	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(PNR_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(PNR_DIR)/logs/views_fast.log; exit 1; }
-	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(PNR_DIR)/5_route.spef $(VIEWS_DIR)/$(TOP).spef
-	cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_fast.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_fast.log; exit 1; }
+	cp $(VIEW_SOURCE_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).spef
+	cp $(VIEW_SOURCE_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+
+$(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEW_SOURCE_DIR)/6_final.def scripts/pin_order.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/pin_order.py $< $@

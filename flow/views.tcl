@@ -7,16 +7,19 @@ set lib_corner [expr {$corner eq "fast" ? "FAST" : "SLOW"}]
 foreach lib $::env(${lib_corner}_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEW_SOURCE_DIR)/6_final.odb
 set ::clock_tree_built 1
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
 if {$corner eq "constraints"} {
-    # the constraints and the abstract, with the constraints as they stand
-    read_sdc $::env(SDC_FILE)
-    write_sdc $views/$::env(DESIGN_NAME).sdc
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    # the constraints of one mode as they stand, and with those of func the abstract
+    set mode $::env(VIEW_MODE)
+    read_sdc constraints/$mode.sdc
+    write_sdc $views/$::env(DESIGN_NAME)_$mode.sdc
+    if {$mode eq "func"} {
+        write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    }
     exit
 }
 
@@ -46,6 +49,6 @@ close $out
 read_sdc $model_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_route.spef
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 file delete $model_sdc

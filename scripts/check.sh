@@ -48,6 +48,8 @@ step "ECO layout on the base's routed database" make eco-layout THREADS="$thread
 step "ECO: ports, pins, pin order and outline frozen" verdict_ok run signoff/salzburg_de_eco.toml --only frozen
 step "ECO: equivalence of the routed netlist with the patched RTL" make eco-equivalence THREADS="$threads"
 step "ECO: scan shift through every chain" make eco-scan-shift
+step "hand-off views of both revisions: pin order and abstract equal" make compare-views
+step "view comparison fails on a moved pin" make compare-views-fault
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
