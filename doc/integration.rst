@@ -3,8 +3,34 @@ Salzburg-DE integration notes
 
 Salzburg-DE is delivered as one hardened block, `salzburg_de`, with three
 search engines (`ENGINES` = 3) and nine SRAMs. The chip has one instance of
-it. The figures below are those of the routed layout recorded in the runs
-folder; the outline is that of the frozen RTL.
+it. Two revisions are delivered with the same outline, pins and grid: the
+base revision, and the ECO revision (`salzburg_de-eco`), which adds
+lag-step damping. The figures below are those of the routed layouts
+recorded in the runs folder.
+
+Revisions
+---------
+
+=====================  ================================  ================================
+Item                   Base revision                     ECO revision
+=====================  ================================  ================================
+`ID` register          0x5DE0_0103                       0x5DE0_0203
+lag update             as specified                      a step whose sign differs from
+                                                         the last one in the window is
+                                                         halved (specification, ECO
+                                                         revision)
+results                reference vectors tests/cases     reference vectors tests/cases/eco
+cells                  107,498 (routed, without filler)  113 more logic cells, none of
+                                                         the base moved
+scan chains            16, lengths below                 chains 3, 6 and 7 two flops
+                                                         longer
+pins, pin order,       as below                          identical (checked by
+abstract, outline,                                       `make compare-views`)
+grid, clock tree
+=====================  ================================  ================================
+
+Everything else at the ports is the same: stream formats, registers other
+than `ID`, resets, latencies and throughput.
 
 Outline and pins
 ----------------
@@ -42,7 +68,7 @@ derives the grid.
 
 The static IR drop limit is 3% per rail for the chip. The block keeps 1%
 and leaves 2% to the chip's TopMetal2 grid, bumps and package; the routed
-block drops 0.216% on VDD and 0.160% on VSS at the workload's power. That
+block drops 0.232% on VDD and 0.146% on VSS at the workload's power (runs/08_closure.rst). That
 figure assumes TopMetal2 straps of the same width and pitch as the block's
 TopMetal1 straps, each net's first one as far from the die's bottom edge as
 its first TopMetal1 strap is from the left edge, and a feed point at every
@@ -81,17 +107,50 @@ Test
 
 `test_mode` = 1 opens every clock gate and connects `rst_n` and `preset_n`
 to the registers directly. `scan_en` = 1 shifts 16 chains, `scan_in[i]` to
-`scan_out[i]`: chains 0 to 14 on `clk`, chain 15 on `pclk`. Every SRAM enable
-is held low while `scan_en` is 1. The SRAMs are tested through the BIST port
-(interface description, section SRAM BIST port).
+`scan_out[i]`, each with an even number of inverters, so that a chain
+shifts its data unchanged. Every SRAM enable is held low while `scan_en` is
+1. The SRAMs are tested through the BIST port (interface description,
+section SRAM BIST port).
+
+=========  ======  ===============  ===============
+Chains     Clock   Base revision    ECO revision
+=========  ======  ===============  ===============
+0 to 14    `clk`   543 or 544       543 to 546
+15         `pclk`  94               94
+=========  ======  ===============  ===============
+
+The chains of the routed netlists were traced and shifted by
+`make scan-shift` and `make eco-scan-shift`: 8,247 and 8,253 scan flops.
 
 Views
 -----
 
-`make views` writes the block's hand-off views from the final layout:
-`salzburg_de.gds`, an abstract `salzburg_de.lef` (every layer up to
-TopMetal1 blocked over the die, the supply pins on TopMetal1), Liberty
-models `salzburg_de_slow.lib` and `salzburg_de_fast.lib` (each written in a
-session with only its corner loaded, and without the drivers that the
-constraints put in front of the inputs), the netlist, the SPEF at nominal RC
-and `salzburg_de.sdc`, the functional constraints as read.
+`make views` writes the base revision's hand-off views to build/pnr/views,
+and `make eco-views` those of the ECO revision to build/eco/pnr/views:
+
+======================  =======================================================
+File                    Contents
+======================  =======================================================
+`salzburg_de.gds`       the layout, merged with the SRAMs' and cells' GDS
+`salzburg_de.lef`       abstract: size, pins, every layer up to TopMetal1
+                        blocked over the die, supply pins on TopMetal1
+`salzburg_de_slow.lib`  timing model at the slow corner
+`salzburg_de_fast.lib`  timing model at the fast corner
+`salzburg_de_func.sdc`  constraints of the functional mode, as read
+`salzburg_de_shift.sdc` constraints of the scan shift mode, as read
+`salzburg_de_pins.csv`  every signal pin: name, direction, edge, layer,
+                        centre and order along its edge
+`salzburg_de.v`         netlist, without filler
+`salzburg_de.spef`      parasitics at nominal RC
+======================  =======================================================
+
+Each timing model is written in a session with only its corner's libraries
+loaded, from the routed layout with its extracted parasitics and propagated
+clocks, and from the functional constraints without the driving cells that
+they put in front of the inputs, which would otherwise count into every
+input arc. The models hold the port-to-register and register-to-port arcs
+with the clock tree's latency. They leave out the shift mode, the paths
+inside the block, on-chip variation derates and the IR drop, so the chip's
+timing across the boundary should be confirmed flat with the netlist and
+SPEF. `make compare-views` holds the ECO revision's pin order file and
+abstract to the base revision's.

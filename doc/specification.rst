@@ -386,10 +386,11 @@ the largest multiple of the stock pitch within these bounds. The width stays
 at 2.2 um, since it sets the five cuts of each via layer in the stack, and
 the first strap is centred 2.0 um inside the core's west edge, so that no rail end
 is more than about half a pitch from a strap of its net. In the routed
-layout this gives a drop of 0.216% on VDD and 0.160% on VSS, and the global
+layout this gives a drop of 0.232% on VDD and 0.146% on VSS (sign-off of
+the final base layout), and the global
 router counts 3% more Metal2 and Metal4 capacity than with the stock pitch.
-The budget leaves the chip 2% on each rail; by these figures 2.78% on VDD
-and 2.84% on VSS of the 3% limit are left.
+The budget leaves the chip 2% on each rail; by these figures 2.77% on VDD
+and 2.85% on VSS of the 3% limit are left.
 
 The core carries no Metal5 straps. Metal5 runs in the same direction as the
 rails, so a core strap on Metal5 meets only the rail under it and feeds only

@@ -22,11 +22,17 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 05 groute, adjustments 0.1  groute      -2.081    n/a       -0.076    12        n/a    core 2,909,753
 06 routed, route stage      routed      +0.282    0         +0.078    0         0      core 2,982,148
 06 routed, sign-off         signoff     +0.211    0         +0.087    0         0      core 2,982,148
+07 core Metal5 straps       routed      +0.276    0         +0.072    0         0      core 2,982,148
+07 straps at 151.2 um       routed      +0.223    0         +0.082    0         0      core 2,982,148
+08 leaves of 8, sign-off    signoff     +0.149    0         +0.054    0         0      core 2,982,148
+08 final base, route stage  routed      +0.208    0         +0.070    0         0      core 2,982,148
+08 final base, sign-off     signoff     +0.125    0         +0.080    0         0      core 2,982,148
 ==========================  ==========  ========  ========  ========  ========  =====  ================
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
-04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst
-(overflow in tracks over capacity). Report excerpts: placement_timing.txt
-(record 05), signoff_report.txt and signoff_timing.txt (record 06), with
+04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
+07_power_grid.rst, 08_closure.rst (overflow in tracks over capacity).
+Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
+signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv. Pictures of the last layout:
 placed.png and routed.png.

@@ -2,17 +2,35 @@ name,figure,value
 salzburg_de,bench_cycles,14160
 salzburg_de,bench_cycles_per_estimate,50.71
 salzburg_de,bench_engines,3
-salzburg_de,cell_area_um2,1.44117e+06
+salzburg_de,cell_area_um2,1.43695e+06
 salzburg_de,core_area_um2,2.98215e+06
 salzburg_de,cycles_per_estimate_per_engine,152.13
 salzburg_de,die_area_um2,3.05782e+06
 salzburg_de,excepted_endpoints,6240
 salzburg_de,exceptions,20
-salzburg_de,hold_slack_ns,0.086746
+salzburg_de,hold_slack_ns,0.079714
 salzburg_de,max_delays_ns,66.25
 salzburg_de,period_ns,6.25
-salzburg_de,power_mw,81.9994
-salzburg_de,setup_slack_ns,0.211405
+salzburg_de,power_mw,81.1193
+salzburg_de,setup_slack_ns,0.125146
 salzburg_de,synth_cells,90876
 salzburg_de,timed_endpoints,41033
-salzburg_de,wire_length_um,5.90054e+06
+salzburg_de,wire_length_um,5.87393e+06
+salzburg_de-eco,bench_cycles,14160
+salzburg_de-eco,bench_cycles_per_estimate,50.71
+salzburg_de-eco,bench_engines,3
+salzburg_de-eco,cell_area_um2,1.43902e+06
+salzburg_de-eco,core_area_um2,2.98215e+06
+salzburg_de-eco,cycles_per_estimate_per_engine,152.13
+salzburg_de-eco,die_area_um2,3.05782e+06
+salzburg_de-eco,eco_cells_changed,113
+salzburg_de-eco,excepted_endpoints,6252
+salzburg_de-eco,exceptions,20
+salzburg_de-eco,hold_slack_ns,0.086022
+salzburg_de-eco,max_delays_ns,66.25
+salzburg_de-eco,period_ns,6.25
+salzburg_de-eco,power_mw,81.2387
+salzburg_de-eco,setup_slack_ns,0.117263
+salzburg_de-eco,synth_cells,90670
+salzburg_de-eco,timed_endpoints,41069
+salzburg_de-eco,wire_length_um,5.89465e+06
