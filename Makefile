@@ -41,7 +41,7 @@ signoff: $(BUILD)/pnr/6_final.gds sources eco
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) equivalence-layout equivalence-layout-fault
-	$(MAKE) eco-model eco-equivalence eco-scan-shift
+	$(MAKE) eco-model eco-equivalence eco-equivalence-fault eco-scan-shift compare-views compare-views-fault
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,7 +5,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco eco-sources eco-synth eco-layout eco-scan-shift eco-equivalence eco-views compare-views compare-views-fault hand-off
+.PHONY: eco eco-sources eco-synth eco-layout eco-scan-shift eco-equivalence eco-equivalence-fault eco-views compare-views compare-views-fault hand-off
 
 $(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv),))
 
@@ -58,10 +58,20 @@ eco: eco-synth eco-layout
 eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_DIR=$(ECO_DIR)/eco_scan_shift
 
-# the routed ECO netlist proved equal to the patched RTL
-eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_PNR_DIR)/6_final.v EQ_DIR=$(ECO_DIR)/eco_eqcheck \
+# the routed ECO netlist proved equal to the patched RTL in two steps: the
+# patched RTL's synthesis netlist against that RTL, then the routed ECO
+# netlist against that netlist, register by register; a direct proof of the
+# routed netlist against the RTL ran for over 37 minutes undecided
+eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied eco-synth
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v EQ_DIR=$(ECO_DIR)/eco_eqcheck_synth \
 	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v \
+	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_eqcheck_layout
+
+# the second step must refuse the routed ECO netlist with one gate changed
+eco-equivalence-fault: $(ECO_PNR_DIR)/6_final.v eco-synth
+	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v \
+	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_eqcheck_layout
 
 # hand-off views of the ECO revision, and both revisions' pins and abstract held equal
 ECO_VIEWS_DIR := $(ECO_PNR_DIR)/views

@@ -47,6 +47,7 @@ step "ECO sign-off: design, bench, coverage, mutants" verdict_ok run signoff/sal
 step "ECO layout on the base's routed database" make eco-layout THREADS="$threads"
 step "ECO: ports, pins, pin order and outline frozen" verdict_ok run signoff/salzburg_de_eco.toml --only frozen
 step "ECO: equivalence of the routed netlist with the patched RTL" make eco-equivalence THREADS="$threads"
+step "ECO: equivalence fails on a changed gate" make eco-equivalence-fault THREADS="$threads"
 step "ECO: scan shift through every chain" make eco-scan-shift
 step "hand-off views of both revisions: pin order and abstract equal" make compare-views
 step "view comparison fails on a moved pin" make compare-views-fault
