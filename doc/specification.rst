@@ -469,17 +469,19 @@ phase's sign bit, `GAIN` and the pass number, and registered beside `step`.
 Each engine gains:
 
 * `step_flip`, a scan flop with the core reset, loaded in every cycle with
-  `(pass != 1) and ((phase < 0 and GAIN != 0) != last_sign)`, about nine
-  gates;
+  `(pass != 1) and ((phase < 0 and GAIN != 0) != last_sign)` through ten
+  gates (five OR4 for `GAIN`, AND2, XOR2, NOR2, NAND2, AND2);
 * `last_sign`, a scan flop with the core reset, loaded with step bit 19
   when the step is valid and held otherwise, through a 2-input multiplexer;
-* 19 two-input multiplexers, selected by `step_flip` through one buffer,
+* 19 two-input multiplexers, selected by `step_flip` through three buffers,
   that give bit i or bit i + 1 of `step` to bits 0 to 18 of the subtrahend;
   bit 19 is unchanged.
 
-That is about 33 cells an engine. The `ID` change adds about a dozen cells
-at `answer_data` bits 8 and 9 in `control_registers`, so about 110 cells in
-all. The path from `step` to `moved` gains one multiplexer (about 0.25 ns).
+That is 35 cells an engine. The `ID` change adds eight cells at
+`answer_data` bits 8 and 9 in `control_registers`: a decode of word 0 in
+the decode state, which clears bit 8 and sets bit 9 of the loaded word. The
+ECO revision has 113 new cells in all (runs/09_eco.rst). The path from
+`step` to `moved` gains one multiplexer and its select buffer.
 
 **Layout ECO.** The ECO revision is made from the base revision's final
 routed database by a script (flow/eco.tcl). No tool computes a functional
