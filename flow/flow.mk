@@ -234,7 +234,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.s
 $(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW_SPEF)
 	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_slow.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_slow.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_SOURCE_DIR)/6_final.gds
 	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_fast.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_fast.log; exit 1; }
 	cp $(VIEW_SOURCE_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).spef
