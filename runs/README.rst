@@ -27,11 +27,15 @@ Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  
 08 leaves of 8, sign-off    signoff     +0.149    0         +0.054    0         0      core 2,982,148
 08 final base, route stage  routed      +0.208    0         +0.070    0         0      core 2,982,148
 08 final base, sign-off     signoff     +0.125    0         +0.080    0         0      core 2,982,148
+09 ECO, script extraction   routed      +0.187    0         +0.095    0         0      core 2,982,148
+09 ECO, sign-off            signoff     +0.117    0         +0.086    0         0      core 2,982,148
+10 base release             signoff     +0.125    0         +0.080    0         0      core 2,982,148
 ==========================  ==========  ========  ========  ========  ========  =====  ================
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
-07_power_grid.rst, 08_closure.rst (overflow in tracks over capacity).
+07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst (overflow
+in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv. Pictures of the last layout:
