@@ -45,7 +45,7 @@ step "early sign-off on the placed layout" verdict_ok run signoff/salzburg_de.to
 step "ECO: patched model self-test and vectors" make eco-model
 step "ECO sign-off: design, bench, coverage, mutants" verdict_ok run signoff/salzburg_de_eco.toml --only design,bench,coverage,mutants
 step "ECO layout on the base's routed database" make eco-layout THREADS="$threads"
-step "ECO: ports, pins, pin order and outline frozen" verdict_ok run signoff/salzburg_de_eco.toml --only frozen
+step "ECO: ports, pins, pin order, outline, clock tree, placement and grid layers frozen" verdict_ok run signoff/salzburg_de_eco.toml --only frozen
 step "ECO: equivalence of the routed netlist with the patched RTL" make eco-equivalence THREADS="$threads"
 step "ECO: equivalence fails on a changed gate" make eco-equivalence-fault THREADS="$threads"
 step "ECO: scan shift through every chain" make eco-scan-shift

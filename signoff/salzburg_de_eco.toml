@@ -11,8 +11,20 @@ gds = "build/eco/pnr/6_final.gds"
 
 [frozen]
 start = "build/pnr/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO revision is made on the base revision's final routed layout, whose ports, pins and outline the chip already uses"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# the grid: TopMetal1 and its vias from Metal5 carry only the supply straps
+# (no signal net of either revision's DEF uses them)
+layers = ["TopMetal1", "TopVia1"]
+reason = "the ECO revision is made on the base revision's final routed layout: its ports, pins and outline are those the chip already uses, and the specification freezes macros, grid and clock tree for the layout ECO"
+# the damping logic's six new registers are new sinks of existing clock leaves by design
+except = [
+    "g_engine[0].u_engine.u_lag_update.last_sign$_DFFE_PN0P_",
+    "g_engine[0].u_engine.u_lag_update.step_flip$_DFF_PN0_",
+    "g_engine[1].u_engine.u_lag_update.last_sign$_DFFE_PN0P_",
+    "g_engine[1].u_engine.u_lag_update.step_flip$_DFF_PN0_",
+    "g_engine[2].u_engine.u_lag_update.last_sign$_DFFE_PN0P_",
+    "g_engine[2].u_engine.u_lag_update.step_flip$_DFF_PN0_",
+]
 
 # the grid is frozen, so the feed points are the base's
 [[rebuilt]]
