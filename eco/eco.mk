@@ -63,15 +63,15 @@ eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
 # netlist against that netlist, register by register; a direct proof of the
 # routed netlist against the RTL ran for over 37 minutes undecided
 eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied eco-synth
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v EQ_DIR=$(ECO_DIR)/eco_eqcheck_synth \
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v EQ_DIR=$(ECO_DIR)/eco_equivalence_synth \
 	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v \
-	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_eqcheck_layout
+	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
 # the second step must refuse the routed ECO netlist with one gate changed
 eco-equivalence-fault: $(ECO_PNR_DIR)/6_final.v eco-synth
 	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v \
-	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_eqcheck_layout
+	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
 # hand-off views of the ECO revision, and both revisions' pins and abstract held equal
 ECO_VIEWS_DIR := $(ECO_PNR_DIR)/views
