@@ -28,6 +28,8 @@ verdict_ok() {
 }
 
 step "model self-test" python3 model/test_model.py
+step "documentation parses without a warning" make check-docs
+step "documentation check fails on a bad table and a bad directive" make check-docs-fault
 step "test vectors reproduce" python3 model/make_cases.py --check
 step "sign-off: lock, design, bench, coverage, mutants" verdict_ok run signoff/salzburg_de.toml --only lock,design,bench,coverage,mutants
 step "layout at full size through detailed routing and fill" make finish THREADS="$threads"

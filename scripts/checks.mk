@@ -66,3 +66,14 @@ route-checks-fault: $(PNR_DIR)/5_route.odb
 	@grep "^ROUTE CHECK FAIL" $(PNR_DIR)/logs/route_checks_fault.log
 	@grep -q "constraint gaps" $(PNR_DIR)/logs/route_checks_fault.log || { echo "the unclocked registers are not named"; exit 1; }
 	@grep -q "max slack" $(PNR_DIR)/logs/route_checks_fault.log || { echo "the setup miss is not named"; exit 1; }
+
+# every reStructuredText file parses without a warning, and the check
+# refuses the two faults in tests/cases/rst
+.PHONY: check-docs check-docs-fault
+check-docs:
+	python3 scripts/check_rst.py $(filter-out tests/cases/%,$(shell git ls-files '*.rst'))
+
+check-docs-fault:
+	@for case in tests/cases/rst/*.rst; do \
+	    if python3 scripts/check_rst.py $$case; then echo "check_rst passed $$case"; exit 1; fi; \
+	done
