@@ -141,21 +141,21 @@ Views
 `make views` writes the base revision's hand-off views to build/pnr/views,
 and `make eco-views` those of the ECO revision to build/eco/pnr/views:
 
-======================  =======================================================
-File                    Contents
-======================  =======================================================
-`salzburg_de.gds`       the layout, merged with the SRAMs' and cells' GDS
-`salzburg_de.lef`       abstract: size, pins, every layer up to TopMetal1
-                        blocked over the die, supply pins on TopMetal1
-`salzburg_de_slow.lib`  timing model at the slow corner
-`salzburg_de_fast.lib`  timing model at the fast corner
-`salzburg_de_func.sdc`  constraints of the functional mode, as read
-`salzburg_de_shift.sdc` constraints of the scan shift mode, as read
-`salzburg_de_pins.csv`  every signal pin: name, direction, edge, layer,
-                        centre and order along its edge
-`salzburg_de.v`         netlist, without filler
-`salzburg_de.spef`      parasitics at nominal RC
-======================  =======================================================
+=======================  =================================================
+File                     Contents
+=======================  =================================================
+`salzburg_de.gds`        the layout, merged with the SRAMs' and cells' GDS
+`salzburg_de.lef`        abstract: size, pins, every layer up to TopMetal1
+                         blocked over the die, supply pins on TopMetal1
+`salzburg_de_slow.lib`   timing model at the slow corner
+`salzburg_de_fast.lib`   timing model at the fast corner
+`salzburg_de_func.sdc`   constraints of the functional mode, as read
+`salzburg_de_shift.sdc`  constraints of the scan shift mode, as read
+`salzburg_de_pins.csv`   every signal pin: name, direction, edge, layer,
+                         centre and order along its edge
+`salzburg_de.v`          netlist, without filler
+`salzburg_de.spef`       parasitics at nominal RC
+=======================  =================================================
 
 Each timing model is written in a session with only its corner's libraries
 loaded, from the routed layout with its extracted parasitics and propagated

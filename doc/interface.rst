@@ -111,7 +111,7 @@ Bits     Field       Meaning
 15:0     lag         final lag in samples, two's complement, 10 fractional bits
 18:16    window      window number, 0 to 7
 21:19    passes      passes searched, 1 to 4 (0 in a closing beat, see BIST)
-22       converged   1 when the last pass had |phase| < `THRESHOLD`
+22       converged   1 when the last pass had \|phase\| < `THRESHOLD`
 23       low         1 when the window ended on a correlation below the floor
 31:24    tag         line tag, counting accepted tracking lines from 0 after reset
 =======  ==========  ==============================================================

@@ -82,7 +82,7 @@ p = L[9:4], the top six fractional bits.
 
 **Interpolation.** With t_j the four taps of phase p, for k = 0 to 15:
 
-.. code-block:: none
+::
 
    acc = sum over j = 0..3 of t_j * x(b + k + n + j - 1)     (I and Q apart)
    y(k) = saturate16((acc + 8192) >>> 14)
@@ -91,7 +91,7 @@ A pass therefore reads the 19 frame samples b + n - 1 to b + n + 17.
 
 **Correlation.** With r(k) the reference sample b + k, over k = 0 to 15:
 
-.. code-block:: none
+::
 
    re = sum of (y_I(k) * r_I(k) + y_Q(k) * r_Q(k))
    im = sum of (y_Q(k) * r_I(k) - y_I(k) * r_Q(k))
@@ -115,7 +115,7 @@ and L signed.
 **CORDIC.** x and y are 20-bit signed, z a 16-bit angle, all arithmetic on z
 modulo 2^16.
 
-.. code-block:: none
+::
 
    if x0 < 0:  x = -x0, y = -y0, z = c + 32768
    else:       x = x0,  y = y0,  z = c
@@ -131,7 +131,7 @@ use the x and y from before it. The phase is arg C + θL, wrapped to
 
 **Lag update.**
 
-.. code-block:: none
+::
 
    step = (GAIN * phase) >>> 12
    next = clamp(L - step, -LIMIT, +LIMIT)
@@ -422,7 +422,7 @@ when the phase is negative and `GAIN` is not 0.
 `last_sign`. In passes 2 to 4 of a window, a step whose sign differs from
 `last_sign` is halved before it is subtracted:
 
-.. code-block:: none
+::
 
    flip = (pass != 1) and (sign(step) != last_sign)
    used = flip ? step >>> 1 : step

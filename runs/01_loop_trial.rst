@@ -23,7 +23,7 @@ iteration is formed for both directions as one carry-save sum each and
 selected by that sign. Its worst path runs from `pair[0].y_rotated[19]` to
 `pair[1].x_rotated[19]`:
 
-.. code-block:: none
+::
 
    clock to Q                          0.375
    sign fan-out                        0.66

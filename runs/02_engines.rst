@@ -6,13 +6,13 @@ engines (`make synth ENGINES=N SYNTH_DIR=build/synth_eN`), with registers
 kept by name and the tech LEF for wire estimates. Counts are from each run's
 `counts.txt`, at commit 58cf21d of the RTL.
 
-=======  =========  ====================  =====  ==========  ========================
-ENGINES  instances  without buffers/ties  flops  SRAMs       synthesis estimate
-=======  =========  ====================  =====  ==========  ========================
-2        61,385     60,009                5,949  6           met, 0.06 ns to spare
-3        90,540     88,423                8,247  9           met, 0.03 ns to spare
-4        118,620    115,648               10,545 12          missed by 0.61 ns
-=======  =========  ====================  =====  ==========  ========================
+=======  =========  ====================  ======  =====  =====================
+ENGINES  instances  without buffers/ties  flops   SRAMs  synthesis estimate
+=======  =========  ====================  ======  =====  =====================
+2        61,385     60,009                5,949   6      met, 0.06 ns to spare
+3        90,540     88,423                8,247   9      met, 0.03 ns to spare
+4        118,620    115,648               10,545  12     missed by 0.61 ns
+=======  =========  ====================  ======  =====  =====================
 
 An engine maps to about 28,600 instances (21,800 logic cells, 2,293 flops,
 two clock gates and three SRAMs), and the common units to about 5,300. The

@@ -17,24 +17,24 @@ Floorplan
 The core is sized from the synthesized area at 60% utilization, with flops
 counted at their scan twin's area, and the die is 1.3 times as wide as tall.
 
-=====================================  ===========================
-Figure                                 Value
-=====================================  ===========================
-die                                    1970.40 x 1515.78 um (1.2999)
-core                                   1950.24 x 1493.10 um
-utilization at first placement         59.99%
-utilization after repair               62.09%
-placed cells                           100,189
-scan chains                            15 of 543 to 544 flops on clk, 1 of 94 on pclk
-SRAM supply shapes reached by the grid 1,224 of 1,224
-=====================================  ===========================
+======================================  ==============================================
+Figure                                  Value
+======================================  ==============================================
+die                                     1970.40 x 1515.78 um (1.2999)
+core                                    1950.24 x 1493.10 um
+utilization at first placement          59.99%
+utilization after repair                62.09%
+placed cells                            100,189
+scan chains                             15 of 543 to 544 flops on clk, 1 of 94 on pclk
+SRAM supply shapes reached by the grid  1,224 of 1,224
+======================================  ==============================================
 
 First run and fix
 -----------------
 
 The first placement ran design repair only, and missed by 1.148 ns:
 
-.. code-block:: none
+::
 
    g_engine[2].u_engine.u_interpolator.tap2[3] -> product_i2[21]
      ... _21845_/Y (sg13g2_a21oi_1)            4.876
@@ -63,7 +63,7 @@ Worst paths after repair
 The worst endpoints are the tap banks' read data (SRAM clock to A_DOUT, then
 its output register) and the correlator's products:
 
-.. code-block:: none
+::
 
    tap_bank.u_macro -> tap_bank.dout_reg[36]                    -0.180
    tap_bank.u_macro -> tap_bank.dout_reg[29]                    -0.176

@@ -39,7 +39,7 @@ none is set.
 Global route
 ------------
 
-.. code-block:: none
+::
 
    congested edges          6,931
    tracks over capacity     17,599

@@ -38,22 +38,22 @@ own.
 Figures
 -------
 
-================================  ================  ================
-Slow corner unless stated          record 03 and 04  this run
-================================  ================  ================
-placed cells                      100,189           99,998
-utilization at first placement    59.99%            59.93%
-die                               1970.40 x 1515.78 1968.96 x 1515.78
-placed worst setup (ideal)        -0.180 ns         +0.169 ns
-after tree, setup                 +0.217 ns         +0.430 ns
-after tree, hold slow / fast      +0.159 / +0.030   +0.119 / +0.040
-clock buffers on clk              1,497             1,410
-global route, tracks over         17,599            8,180
-global route, congested edges     6,931             2,061
-global route, worst setup         -6.994 ns         -1.148 ns
-global route, total negative      -371.1 ns         -6.74 ns
-global route, hold slow / fast    -0.168 / -0.360   +0.068 / -0.222
-================================  ================  ================
+==============================  =================  =================
+Slow corner unless stated       record 03 and 04   this run
+==============================  =================  =================
+placed cells                    100,189            99,998
+utilization at first placement  59.99%             59.93%
+die                             1970.40 x 1515.78  1968.96 x 1515.78
+placed worst setup (ideal)      -0.180 ns          +0.169 ns
+after tree, setup               +0.217 ns          +0.430 ns
+after tree, hold slow / fast    +0.159 / +0.030    +0.119 / +0.040
+clock buffers on clk            1,497              1,410
+global route, tracks over       17,599             8,180
+global route, congested edges   6,931              2,061
+global route, worst setup       -6.994 ns          -1.148 ns
+global route, total negative    -371.1 ns          -6.74 ns
+global route, hold slow / fast  -0.168 / -0.360    +0.068 / -0.222
+==============================  =================  =================
 
 The SRAM clock pins arrive 0.47 to 0.83 ns ahead of the registers' mean
 (1.868 ns at slow), and the placed worst path is now the tap bank read of

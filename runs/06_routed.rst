@@ -37,14 +37,14 @@ placement blockage reaches 40 um into the middle band. Global routing runs
 without timing weights, since critical nets bunched at the opening's
 corners; after repair at global route the design is routed again in full.
 
-=======================================  ===========  ============
-Crossings of the north tap row           nets         global route
-=======================================  ===========  ============
-record 05                                1,227        12 tracks over
-one tie cell a load                      1,052        5 tracks over
-and the read-back select with the banks  981 to 1,044 6 tracks over
-and a scan enable buffer a region        865          0
-=======================================  ===========  ============
+=======================================  ============  ==============
+Crossings of the north tap row           nets          global route
+=======================================  ============  ==============
+record 05                                1,227         12 tracks over
+one tie cell a load                      1,052         5 tracks over
+and the read-back select with the banks  981 to 1,044  6 tracks over
+and a scan enable buffer a region        865           0
+=======================================  ============  ==============
 
 The global-route figures of the table come from routing the tree database
 alone, without timing. In the flow, the same placement still overflowed by

@@ -20,7 +20,7 @@ stack has five cuts of 20 ohm on Via1 to Via4 and two of 4 ohm on TopVia1,
 measured. The worst cells sit at the core's west and east edges, where the
 rails run 51 um (VDD) and 69 um (VSS) to the nearest strap of their net:
 
-.. code-block:: none
+::
 
    pass drop/VDD: 0.10333 % (at most 3), 1.24 mV at input18337 (11.01, 801.527)
    pass drop/VSS: 0.099 % (at most 3), 1.19 mV at u_bist_access.data_port[47]$_DFF_PP0_ (1973.7, 63.957)
@@ -57,7 +57,7 @@ The split of net8641
 
 The sign-off's extraction of the Metal5 trial left net8641 in two parts:
 
-.. code-block:: none
+::
 
    fail slow_1p08V_125C: 1 of 109052 loaded nets have no or partial parasitics (unrouted or open?): net8641
 

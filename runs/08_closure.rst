@@ -14,7 +14,7 @@ Changes
   floorplan DEF is unchanged, byte for byte, and the floorplan check now
   refuses a die one site narrower:
 
-  .. code-block:: none
+  ::
 
      FAIL  die outline at placement: (0.00, 0.00) to (1992.00, 1534.68) um, fixed (0.00, 0.00) to (1992.48, 1534.68) um
 
@@ -35,26 +35,25 @@ Final base layout
 `signoff run signoff/salzburg_de.toml --record` on commit efb74a8, both
 modes, slow and fast corners:
 
-.. code-block:: none
+::
 
    PASS  drc          3 of 3 items passed, 732 s
    PASS  lvs          11 of 11 items passed, 677 s
    PASS  ir           2 of 2 items passed, 860 s
    SIGNOFF PASS salzburg_de: 30 passed; not applicable: frozen, levels, faults, record
 
-=========================  ================  ================  ================
-Figure                     Record 06         grid, leaves of 8  final
-=========================  ================  ================  ================
-setup slack (slow)         +0.211 ns         +0.149 ns         +0.125 ns
-hold slack                 +0.087 ns         +0.054 ns         +0.080 ns
-route stage setup / hold   +0.282 / +0.078   +0.223 / +0.082   +0.208 / +0.070
-first global route         12,951 tracks     10,855 tracks     11,047 tracks
-overflow
-IR drop VDD / VSS          0.103% / 0.099%   not run alone     0.232% / 0.146%
-power (typical)            82.00 mW          81.63 mW          81.12 mW
-cell area                  1.4412e6 um2      1.4391e6 um2      1.4369e6 um2
-wire length                5.9005e6 um       5.9043e6 um       5.8739e6 um
-=========================  ================  ================  ================
+===========================  ===============  =================  ===============
+Figure                       Record 06        grid, leaves of 8  final
+===========================  ===============  =================  ===============
+setup slack (slow)           +0.211 ns        +0.149 ns          +0.125 ns
+hold slack                   +0.087 ns        +0.054 ns          +0.080 ns
+route stage setup / hold     +0.282 / +0.078  +0.223 / +0.082    +0.208 / +0.070
+first global route overflow  12,951 tracks    10,855 tracks      11,047 tracks
+IR drop VDD / VSS            0.103% / 0.099%  not run alone      0.232% / 0.146%
+power (typical)              82.00 mW         81.63 mW           81.12 mW
+cell area                    1.4412e6 um2     1.4391e6 um2       1.4369e6 um2
+wire length                  5.9005e6 um      5.9043e6 um        5.8739e6 um
+===========================  ===============  =================  ===============
 
 The worst setup path is a correlator multiply in engine 0 (y_q[7] to
 product_qq[27], runs/signoff_timing.txt); the worst hold path is at the

@@ -37,7 +37,7 @@ Sign-off
 `signoff run signoff/salzburg_de_eco.toml --record` on commit efb74a8, both
 modes, slow and fast corners:
 
-.. code-block:: none
+::
 
    PASS  equiv        6 of 6 items passed, 216 s
    PASS  frozen       4 of 4 items passed, 381 s

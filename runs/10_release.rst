@@ -11,7 +11,7 @@ Release of the base
 
 `signoff run signoff/salzburg_de.toml --release` on commit b636b87:
 
-.. code-block:: none
+::
 
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
    note: density was not checked
@@ -28,7 +28,8 @@ Release of the ECO revision
 ---------------------------
 
 `signoff run signoff/salzburg_de_eco.toml --release` on commit 8bf1a22:
-.. code-block:: none
+
+::
 
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
    note: density was not checked
@@ -53,7 +54,7 @@ whole sign-off of each and then the project's checks, in 31 min 56 s of
 wall time (220 min of CPU time). The base and ECO layouts it built are the
 same, byte for byte in their DEF, as those signed off in records 08 and 09.
 
-.. code-block:: none
+::
 
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS salzburg_de: 31 passed; not applicable: frozen, levels, faults

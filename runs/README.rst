@@ -4,33 +4,33 @@ Runs
 One row per run that decided something. Slack is at the slow corner with
 the constraints of mode `func`; hold is the worst of slow and fast.
 
-==========================  ==========  ========  ========  ========  ========  =====  ================
-Run                         Stage       WNS (ns)  TNS (ns)  hold (ns) overflow  DRC    area (um2)
-==========================  ==========  ========  ========  ========  ========  =====  ================
-01_loop_trial (cordic)      placed      +0.272    0         n/a       n/a       n/a    61,645
-01_loop_trial (lag_update)  placed      +0.360    0         n/a       n/a       n/a    20,202
-02_engines, ENGINES = 3     synthesis   met       n/a       n/a       n/a       n/a    1,626,677
-03_placement, first         placed      -1.148    -20.74    n/a       n/a       n/a    core 2,911,903
-03_placement, repaired      placed      -0.235    -2.748    -0.580    n/a       n/a    core 2,911,903
-03_placement, cones kept    placed      -0.180    -1.225    -0.585    n/a       n/a    core 2,911,903
-04 tree                     cts         +0.217    0         +0.030    n/a       n/a    core 2,911,903
-04 global route             groute      -6.994    -371.1    -0.360    17,599    n/a    core 2,911,903
-04 fenced trial, groute     groute      -0.216    -0.38     n/a       9,864     n/a    core 2,911,903
-05 fenced, one word, placed placed      +0.169    0         -0.597    n/a       n/a    core 2,909,753
-05 tree                     cts         +0.430    0         +0.040    n/a       n/a    core 2,909,753
-05 global route             groute      -1.148    -6.74     -0.222    8,180     n/a    core 2,909,753
-05 groute, adjustments 0.1  groute      -2.081    n/a       -0.076    12        n/a    core 2,909,753
-06 routed, route stage      routed      +0.282    0         +0.078    0         0      core 2,982,148
-06 routed, sign-off         signoff     +0.211    0         +0.087    0         0      core 2,982,148
-07 core Metal5 straps       routed      +0.276    0         +0.072    0         0      core 2,982,148
-07 straps at 151.2 um       routed      +0.223    0         +0.082    0         0      core 2,982,148
-08 leaves of 8, sign-off    signoff     +0.149    0         +0.054    0         0      core 2,982,148
-08 final base, route stage  routed      +0.208    0         +0.070    0         0      core 2,982,148
-08 final base, sign-off     signoff     +0.125    0         +0.080    0         0      core 2,982,148
-09 ECO, script extraction   routed      +0.187    0         +0.095    0         0      core 2,982,148
-09 ECO, sign-off            signoff     +0.117    0         +0.086    0         0      core 2,982,148
-10 base release             signoff     +0.125    0         +0.080    0         0      core 2,982,148
-==========================  ==========  ========  ========  ========  ========  =====  ================
+===========================  =========  ========  ========  =========  ========  ===  ==============
+Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)
+===========================  =========  ========  ========  =========  ========  ===  ==============
+01_loop_trial (cordic)       placed     +0.272    0         n/a        n/a       n/a  61,645
+01_loop_trial (lag_update)   placed     +0.360    0         n/a        n/a       n/a  20,202
+02_engines, ENGINES = 3      synthesis  met       n/a       n/a        n/a       n/a  1,626,677
+03_placement, first          placed     -1.148    -20.74    n/a        n/a       n/a  core 2,911,903
+03_placement, repaired       placed     -0.235    -2.748    -0.580     n/a       n/a  core 2,911,903
+03_placement, cones kept     placed     -0.180    -1.225    -0.585     n/a       n/a  core 2,911,903
+04 tree                      cts        +0.217    0         +0.030     n/a       n/a  core 2,911,903
+04 global route              groute     -6.994    -371.1    -0.360     17,599    n/a  core 2,911,903
+04 fenced trial, groute      groute     -0.216    -0.38     n/a        9,864     n/a  core 2,911,903
+05 fenced, one word, placed  placed     +0.169    0         -0.597     n/a       n/a  core 2,909,753
+05 tree                      cts        +0.430    0         +0.040     n/a       n/a  core 2,909,753
+05 global route              groute     -1.148    -6.74     -0.222     8,180     n/a  core 2,909,753
+05 groute, adjustments 0.1   groute     -2.081    n/a       -0.076     12        n/a  core 2,909,753
+06 routed, route stage       routed     +0.282    0         +0.078     0         0    core 2,982,148
+06 routed, sign-off          signoff    +0.211    0         +0.087     0         0    core 2,982,148
+07 core Metal5 straps        routed     +0.276    0         +0.072     0         0    core 2,982,148
+07 straps at 151.2 um        routed     +0.223    0         +0.082     0         0    core 2,982,148
+08 leaves of 8, sign-off     signoff    +0.149    0         +0.054     0         0    core 2,982,148
+08 final base, route stage   routed     +0.208    0         +0.070     0         0    core 2,982,148
+08 final base, sign-off      signoff    +0.125    0         +0.080     0         0    core 2,982,148
+09 ECO, script extraction    routed     +0.187    0         +0.095     0         0    core 2,982,148
+09 ECO, sign-off             signoff    +0.117    0         +0.086     0         0    core 2,982,148
+10 base release              signoff    +0.125    0         +0.080     0         0    core 2,982,148
+===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
