@@ -3,7 +3,7 @@ PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-.PHONY: pdn report-place cts route finish gds run-tcl check-floorplan-fault views sources
+.PHONY: picture-placed pdn report-place cts route finish gds run-tcl check-floorplan-fault views sources
 
 # kit: the flow platform's views first, as the sign-off reads them, then the PDK's
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -138,7 +138,8 @@ endef
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
-picture: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
+picture: $(PNR_DIR)/layout.png
+picture-placed: $(PNR_DIR)/placed.png
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/6_final.odb
@@ -167,13 +168,15 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
-$(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	    > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -20 $(PNR_DIR)/logs/picture.log; exit 1; }
+# layout pictures: units, banks and pin groups, signal routing left out
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS := $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
-$(PNR_DIR)/routed.png: $(PNR_DIR)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	    > $(PNR_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
+$(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< $(PICTURE_LEFS) --out $@
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $< $(PICTURE_LEFS) --out $@
 
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	python3 flow/check_floorplan.py $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def

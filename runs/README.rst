@@ -39,4 +39,4 @@ in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv. Pictures of the last layout:
-placed.png and routed.png.
+layout.png (the base revision, `make picture`).
