@@ -34,7 +34,8 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
-07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst (overflow
+07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
+11_release_1_0_1.rst (overflow
 in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
