@@ -65,6 +65,25 @@ Its figures equal record 09's (setup +0.117 ns, hold +0.086 ns, 81.24 mW,
 113 cells added, 0 moved, 340 nets rerouted), so runs/signoff.csv is
 unchanged.
 
+Release runs
+------------
+
+`signoff run signoff/salzburg_de_eco.toml --release` on commit 914f14d,
+15 min 35 s of wall time:
+
+::
+
+   PASS  frozen       9 of 9 items passed, 427 s
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS salzburg_de-eco: 32 passed; not applicable: levels, faults
+
+The base revision's inputs to the sign-off are those of its release 1.0 run
+(commit b636b87, record 10), so that run stands for release 1.0.1 too. As in
+release 1.0, the kit's extra DRC rules and the density rules are not run.
+
 Smaller changes
 ---------------
 
