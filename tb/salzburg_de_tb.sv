@@ -839,6 +839,46 @@ module salzburg_de_tb;
         wait_all_results(20000);
     endtask
 
+    // dealing turn
+    int lines_dealt = 0;
+
+    // streams the loaded case so that its tracking line i goes to engine (i + turn) % engines, after as many of its
+    // own first tracking lines as the turn needs, because a line of another case would need its own reference
+    task automatic stream_turned(input int turn);
+        int lead;
+        lead = (turn - lines_dealt % engines + engines) % engines;
+        if (lead > 0) begin
+            if (!case_beats[0][65])
+                fail($sformatf("case %s does not begin with a reference line", case_name));
+            for (int line = 1; line <= lead; line++)
+                if (case_beats[64 * line][65] || !case_beats[64 * line + 63][64])
+                    fail($sformatf("line %0d of case %s is not a tracking line of 64 beats", line, case_name));
+            stream_case(lines_dealt, 1 + lead);
+            wait_source(20000);
+            lines_dealt += lead;
+        end
+        stream_case(lines_dealt, 0);
+        wait_source(40000);
+        lines_dealt += case_result_count / 8;
+    endtask
+
+    // limits and mixed on every other dealing turn, so that with the mixed run each of their lines meets every engine
+    task automatic run_deal();
+        string names [0:1];
+        names = '{"limits", "mixed"};
+        load_tap_file();
+        foreach (names[index]) begin
+            prepare(names[index]);
+            lines_dealt = 0;
+            for (int turn = 1; turn < engines; turn++)
+                stream_turned(turn);
+            wait_all_results(40000);
+            expect_status(32'h0, $sformatf("after the %s case on every dealing turn", names[index]));
+            expect_lines(0, lines_dealt, $sformatf("after the %s case on every dealing turn", names[index]));
+            $display("deal: case %s with %0d lines dealt, turns 1 to %0d", names[index], lines_dealt, engines - 1);
+        end
+    endtask
+
     task automatic run_quarter();
         load_tap_file();
         prepare("quarter");
@@ -1458,6 +1498,7 @@ module salzburg_de_tb;
         case (test_name)
             "workload": watchdog_us = 300.0;
             "mixed": watchdog_us = 200.0;
+            "deal": watchdog_us = 400.0;
             "quarter": watchdog_us = 200.0;
             "resets": watchdog_us = 300.0;
             "backpressure": watchdog_us = 400.0;
@@ -1476,6 +1517,7 @@ module salzburg_de_tb;
         case (test_name)
             "workload": run_workload();
             "mixed": run_mixed();
+            "deal": run_deal();
             "quarter": run_quarter();
             "resets": run_resets();
             "backpressure": run_backpressure();
