@@ -17,15 +17,15 @@
  Every run also checks the pass-through delay on random traffic, the
  AXI4-Stream rules on the result port, quiet stream outputs during a core
  reset, and the APB response outside the edge that completes an access.
-@@ -31,6 +33,7 @@
+@@ -34,6 +36,7 @@
  `apb`           reset values, field widths, refused accesses with no effect (also
                  right after an accepted one), RW1C bits
  `pass`          pass-through through core resets
 +`damping`       `GAIN` at twice the one-pass value, every window converged
  ==============  ==============================================================
  
- APB response
-@@ -93,3 +96,11 @@
+ Dealing turn
+@@ -115,3 +118,11 @@
    that interpolated and reference samples arrive together fails on it in an
    ordinary simulation, but the mutants check of the sign-off simulates the RTL
    without assertions.
@@ -50,7 +50,7 @@
          if (engines == 0) begin
              engines = value[7:0];
              $display("ID %08h: %0d engines", value, engines);
-@@ -878,6 +878,28 @@
+@@ -918,6 +918,28 @@
          expect_status(32'h0, "after the faint case");
      endtask
  
@@ -79,7 +79,7 @@
      // abandons an APB write when preset_n falls offset_ns into its access phase, then reads ID at once after
      task automatic apb_reset_during_access(input real offset_ns);
          logic [31:0] value;
-@@ -899,7 +921,7 @@
+@@ -939,7 +961,7 @@
          #3.0;
          preset_n = 1'b1;
          apb_transfer(1'b0, ID_ADDRESS, 32'h0, 1'b1, value, error, ended);
@@ -88,7 +88,7 @@
              fail($sformatf("ID read in the first pclk cycle after preset_n gave %08h, apb_slverr %b", value, error));
          read_register(TAP_ADDR_ADDRESS, value);
          if (value !== previous && value !== 32'h0000_0215)
-@@ -1466,6 +1488,7 @@
+@@ -1507,6 +1529,7 @@
              "bist": watchdog_us = 300.0;
              "apb": watchdog_us = 100.0;
              "pass": watchdog_us = 50.0;
@@ -96,7 +96,7 @@
              default: watchdog_us = 10.0;
          endcase
          $timeformat(-9, 2, " ns", 12);
-@@ -1484,6 +1507,7 @@
+@@ -1526,6 +1549,7 @@
              "bist": run_bist();
              "apb": run_apb();
              "pass": run_pass();

@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload +cases=tests/cases/eco",
       "+test=mixed +cases=tests/cases/eco",
+      "+test=deal +cases=tests/cases/eco",
       "+test=quarter +cases=tests/cases/eco",
       "+test=resets +cases=tests/cases/eco",
       "+test=backpressure +seed=2 +cases=tests/cases/eco",
