@@ -41,3 +41,15 @@ Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv. Pictures of the last layout:
 layout.png (the base revision, `make picture`).
+
+Releases
+--------
+
+=======  ========  ===========================================================
+Release  Commit    Release runs
+=======  ========  ===========================================================
+1.0      8bf1a22   base on b636b87 (SIGNOFF PASS, 31 passed), ECO revision on
+                   8bf1a22 (32 passed), record 10
+1.0.1    914f14d   ECO revision on 914f14d (SIGNOFF PASS, 32 passed), record
+                   11; the base's inputs are unchanged since its 1.0 run
+=======  ========  ===========================================================
