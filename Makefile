@@ -4,8 +4,10 @@ BUILD := build
 TOP := salzburg_de
 ENGINES ?= 3
 THREADS ?= 8
+# the design description: the base's, or e4/design.json for the four-engine derivative
+DESIGN ?= design.json
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))" 2>/dev/null)
 
 .PHONY: all check signoff synth floorplan place picture check-floorplan equivalence equivalence-layout equivalence-layout-fault bench model clean sources FORCE
 all: gds
@@ -24,6 +26,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include e4/e4.mk
 
 model:
 	python3 model/make_cases.py
@@ -34,14 +37,20 @@ check:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-# both revisions from the RTL to GDS, the whole sign-off of each, then the project's own checks
-signoff: $(BUILD)/pnr/6_final.gds sources eco
+# both revisions and the four-engine derivative from the RTL to GDS, the
+# whole sign-off of each, then the project's own checks
+signoff: $(BUILD)/pnr/6_final.gds sources eco e4
 	signoff run signoff/$(TOP).toml
 	signoff run signoff/$(TOP)_eco.toml
+	signoff run signoff/$(TOP)_e4.toml
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) equivalence-layout equivalence-layout-fault
 	$(MAKE) eco-model eco-equivalence eco-equivalence-fault eco-scan-shift compare-views compare-views-fault
+	$(MAKE) e4-check-floorplan e4-check-floorplan-fault e4-route-checks-fault e4-scan-shift e4-scan-shift-fault \
+	    e4-four-state e4-four-state-fault
+	$(MAKE) e4-equivalence EQ_NETLIST=$(BUILD)/e4/pnr/3_place.v EQ_DIR=$(BUILD)/e4/equivalence_place
+	$(MAKE) e4-equivalence-layout e4-equivalence-layout-fault
 
 clean:
 	rm -rf $(BUILD)/*

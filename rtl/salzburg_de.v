@@ -1,5 +1,11 @@
+// engine count: 3 in the base revision; the four-engine derivative's design
+// description defines SALZBURG_DE_ENGINES as 4
+`ifndef SALZBURG_DE_ENGINES
+`define SALZBURG_DE_ENGINES 3
+`endif
+
 module salzburg_de #(
-    parameter ENGINES = 3
+    parameter ENGINES = `SALZBURG_DE_ENGINES
 ) (
     input  wire         clk,
     input  wire         rst_n,

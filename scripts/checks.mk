@@ -22,13 +22,13 @@ scan-shift: $(SCAN_DIR)/passed
 FOUR_STATE_DIR ?= $(BUILD)/four_state
 FOUR_STATE_STAMP := $(notdir $(FOUR_STATE_DIR))
 
-$(eval $(call content_stamp,$(FOUR_STATE_STAMP),design.json $(RTL_FILES) scripts/four_state.py tools/sim.mk,$(SIM_RTL)))
+$(eval $(call content_stamp,$(FOUR_STATE_STAMP),$(DESIGN) $(RTL_FILES) scripts/four_state.py tools/sim.mk,$(SIM_RTL)))
 
 $(FOUR_STATE_DIR)/passed: $(call stamp,$(FOUR_STATE_STAMP))
 	@mkdir -p $(FOUR_STATE_DIR)
 	@rm -f $@
 	$(if $(SIM_RTL),,$(error SIM_RTL is not set: tools/sim.mk names the simulator))
-	python3 scripts/four_state.py --work $(FOUR_STATE_DIR) --simulator "$(SIM_RTL)"
+	python3 scripts/four_state.py --design $(DESIGN) --work $(FOUR_STATE_DIR) --simulator "$(SIM_RTL)"
 	@touch $@
 
 four-state: $(FOUR_STATE_DIR)/passed
@@ -51,7 +51,7 @@ four-state-fault:
 	@mkdir -p $(FOUR_STATE_DIR)/fault
 	@cp -r rtl $(FOUR_STATE_DIR)/fault/
 	@patch -p1 -s -d $(FOUR_STATE_DIR)/fault < tests/faults/result_merge_reset.patch
-	@if python3 scripts/four_state.py --root $(FOUR_STATE_DIR)/fault --work $(FOUR_STATE_DIR)/fault/run \
+	@if python3 scripts/four_state.py --design $(DESIGN) --root $(FOUR_STATE_DIR)/fault --work $(FOUR_STATE_DIR)/fault/run \
 	    --simulator "$(SIM_RTL)" > $(FOUR_STATE_DIR)/fault/run.log; then \
 	    echo "four-state passed the RTL with a reset removed"; exit 1; \
 	fi

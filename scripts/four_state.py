@@ -238,7 +238,8 @@ def main():
         sys.exit(1)
     file_list = f"{args.work}/files.f"
     with open(file_list, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n" + "\n".join(sources) + "\n")
+        defines = ["FUNCTIONAL"] + [f"{name}={value}" for name, value in (design.get("defines") or {}).items()]
+        handle.write("".join(f"+define+{define}\n" for define in defines) + "\n".join(sources) + "\n")
 
     command = shlex.split(args.simulator) + ["-f", file_list, "--top", "four_state_tb"]
     start = time.time()
