@@ -10,9 +10,15 @@ UTILIZATION = 60.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 1.3
 ASPECT_TOLERANCE = 0.01
-# outline fixed at the RTL freeze (specification, floorplan), x1 y1 x2 y2 in um
-DIE = (0.0, 0.0, 1992.48, 1534.68)
-CORE = (10.08, 11.34, 1982.40, 1523.34)
+# outlines fixed for each design, die and core as x1 y1 x2 y2 in um, by the
+# number of SRAMs: the base at the RTL freeze (specification, floorplan) and the
+# four-engine derivative (specification, four-engine derivative)
+OUTLINES = {
+    9: ((0.0, 0.0, 1992.48, 1534.68), (10.08, 11.34, 1982.40, 1523.34)),
+    12: ((0.0, 0.0, 2275.20, 1750.14), (10.08, 11.34, 2265.12, 1738.80)),
+}
+DIE = None
+CORE = None
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_CHAINS = 16
@@ -168,7 +174,8 @@ def check_settings(report):
     report.item("setting DIE_ASPECT_RATIO", abs(ratio - ASPECT_RATIO) < 1e-6, f"{ratio:g}")
     for name, fixed in (("DIE_AREA", DIE), ("CORE_AREA", CORE)):
         value = tuple(float(word) for word in setting(name).split())
-        report.item(f"setting {name}", same_box(value, fixed), " ".join(f"{v:g}" for v in value))
+        report.item(f"setting {name}", fixed is not None and same_box(value, fixed),
+                    " ".join(f"{v:g}" for v in value))
     top = setting("MAX_ROUTING_LAYER")
     report.item("setting MAX_ROUTING_LAYER", top == TOP_SIGNAL_LAYER, top)
     bottom = setting("MIN_ROUTING_LAYER")
@@ -190,7 +197,20 @@ def box_text(box):
     return f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) um"
 
 
+def fixed_outline(report, design, blocks):
+    global DIE, CORE
+    srams = sum(1 for master, _ in design["components"].values() if master in blocks)
+    known = srams in OUTLINES
+    report.item("fixed outline for the SRAM count", known,
+                f"{srams} SRAMs" + ("" if known else f", outlines fixed for {sorted(OUTLINES)}"))
+    if known:
+        DIE, CORE = OUTLINES[srams]
+
+
 def check_outline(report, design, sizes, stage):
+    if DIE is None:
+        report.item(f"outline at {stage}", False, "no fixed outline")
+        return
     die = tuple(design["die"])
     report.item(f"die outline at {stage}", same_box(die, DIE), f"{box_text(die)}, fixed {box_text(DIE)}")
     core = core_box(design, sizes)
@@ -429,12 +449,12 @@ def main():
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
     report = Report()
-    halo = check_settings(report)
-
     lefs = [setting("TECH_LEF"), setting("SC_LEF")] + setting("ADDITIONAL_LEFS").split()
     sizes, blocks = read_lef_sizes(lefs)
 
     floorplan = read_def(sys.argv[1], want_nets=False)
+    fixed_outline(report, floorplan, blocks)
+    halo = check_settings(report)
     check_outline(report, floorplan, sizes, "the floorplan")
     core = core_box(floorplan, sizes)
     first = utilization(floorplan, sizes, core)

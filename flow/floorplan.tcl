@@ -528,6 +528,9 @@ foreach engine [lsort -command {apply {{a b} {
 
 # a scan enable buffer inside each region
 split_scan_enable $::env(SCAN_ENABLE_BUFFER)
+if {$::env(SCAN_ENABLE_TRUNK) ne ""} {
+    scan_enable_trunk $::env(SCAN_ENABLE_TRUNK)
+}
 
 read_constraints
 report_design_area

@@ -78,6 +78,7 @@ export SCAN_CHAINS := 16
 export SCAN_CLOCKS := clk pclk
 export SCAN_CLOCK_CHAINS := 15 1
 export SCAN_ENABLE_BUFFER := sg13g2_buf_16
+export SCAN_ENABLE_TRUNK :=
 
 # clock tree
 # one sink of every leaf is left free for the ECO revision's flops
@@ -101,16 +102,25 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # finish
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# setup margin of a sizing ECO on the routed database, empty for none, and
+# the capacitance scale of its slow corner
+export ROUTED_SIZING_MARGIN :=
+export ROUTED_SIZING_CAP_SCALE := 1.12
 
 # layout stream
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 export GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
+# the four-engine derivative's outline, grid and settings of its own
+ifeq ($(VARIANT),e4)
+include flow/e4.mk
+endif
+
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_AREA) $(CORE_AREA) $(MACRO_HALO) $(TAP_CHANNEL) $(GCELL_SIZE) $(GCELL_INSET) \
     $(HOLD_ROWS) $(HOLD_ROW_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(IO_PLACER_H) $(IO_PLACER_V) \
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY) \
-    $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(OPENING_KEEPOUT) $(OPENING_REACH) $(TIE_SEPARATION) $(SCAN_ENABLE_BUFFER) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
+    $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(OPENING_KEEPOUT) $(OPENING_REACH) $(TIE_SEPARATION) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_TRUNK) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
 PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
 PLACE_SETTINGS := $(PLACE_REPAIR_ARGS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
 CTS_SETTINGS := $(CTS_CLUSTER_SIZE) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY) \
@@ -123,7 +133,7 @@ $(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS))
 $(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_cts,$(PNR_SDC) flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS)))
 $(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl flow/route_checks.tcl $(POST_ROUTE_TCL) $(RCX_RULES),$(ROUTE_SETTINGS)))
-$(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl,$(FILL_CELLS)))
+$(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl flow/route_checks.tcl flow/scale_spef.py $(RCX_RULES),$(FILL_CELLS) $(ROUTED_SIZING_MARGIN) $(ROUTED_SIZING_CAP_SCALE) $(ROUTING_LAYER_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call content_stamp,pnr_gds,flow/gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES),$(TOP)))
 $(call stamp,pnr_floorplan): $(PNR_NETLIST)
 

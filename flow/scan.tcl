@@ -274,6 +274,76 @@ proc split_scan_enable {master} {
     }
 }
 
+# with a trunk buffer set, the port drives one trunk buffer, which drives the
+# buffers of the middle regions and one side buffer for each of the west and
+# east halves: on a wide die the port's single net to every region buffer,
+# untouched by repair under case analysis, broke the slew limit
+proc move_input {iterm net} {
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch 1
+}
+
+proc scan_enable_trunk {master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net scan_en]
+    set core [$block getCoreArea]
+    set third [expr {[$core dx] / 3}]
+    set groups [dict create west {} east {} middle {}]
+    foreach iterm [$enable getITerms] {
+        set inst [$iterm getInst]
+        if {![string match scan_en_*_buffer [$inst getName]]} {
+            continue
+        }
+        set region [$inst getRegion]
+        set box [lindex [$region getBoundaries] 0]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
+        if {$centre < $third} {
+            dict lappend groups west $iterm
+        } elseif {$centre > 2 * $third} {
+            dict lappend groups east $iterm
+        } else {
+            dict lappend groups middle $iterm
+        }
+    }
+    set trunk [odb::dbNet_create $block scan_en_trunk]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] scan_en_trunk_buffer]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $enable
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $trunk
+        }
+    }
+    $buffer setDoNotTouch 1
+    foreach iterm [dict get $groups middle] {
+        move_input $iterm $trunk
+    }
+    foreach side {west east} {
+        if {[llength [dict get $groups $side]] == 0} {
+            continue
+        }
+        set net [odb::dbNet_create $block scan_en_$side]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] scan_en_${side}_buffer]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $trunk
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        $buffer setDoNotTouch 1
+        foreach iterm [dict get $groups $side] {
+            move_input $iterm $net
+        }
+    }
+    puts "scan enable trunk: [llength [dict get $groups middle]] middle, [llength [dict get $groups west]] west,\
+        [llength [dict get $groups east]] east region buffers"
+}
+
 # the scan enable tree, from the port through buffers and inverters, kept as
 # repair_design built it: timing repair would otherwise take it apart and
 # rebuild it around the most critical enable pins, across the macro rows
