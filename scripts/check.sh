@@ -54,6 +54,15 @@ step "ECO: scan shift through every chain" make eco-scan-shift
 step "hand-off views of both revisions: pin order and abstract equal" make compare-views
 step "view comparison fails on a moved pin" make compare-views-fault
 
+step "derivative: sign-off lock, design, bench, coverage, mutants at four engines" verdict_ok run signoff/salzburg_de_e4.toml --only lock,design,bench,coverage,mutants
+step "derivative: four-state simulation from reset" make e4-four-state
+step "derivative: layout through detailed routing, sizing and fill" make e4-finish THREADS="$threads"
+step "derivative: floorplan and scan targets" make e4-check-floorplan
+step "derivative: floorplan targets fail on a bad layout" make e4-check-floorplan-fault
+step "derivative: early sign-off on the placed layout" verdict_ok run signoff/salzburg_de_e4.toml --early build/e4/pnr/3_place.def
+step "derivative: scan shift through every chain of the routed netlist" make e4-scan-shift
+step "derivative: equivalence of the routed netlist with the placed netlist" make e4-equivalence-layout
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
