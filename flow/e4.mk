@@ -17,6 +17,9 @@ export SCAN_ENABLE_TRUNK := sg13g2_buf_16
 # capacitance, aims for 0.05 ns
 export ROUTED_SIZING_MARGIN := 0.05
 
+# views from the derivative's own layout, whatever a calling make exports;
 # the sizing ECO extracts the final layout again, and the views take that
+VIEW_SOURCE_DIR := $(PNR_DIR)
+VIEWS_DIR := $(PNR_DIR)/views
 VIEW_SPEF := $(PNR_DIR)/6_final.spef
 $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
