@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
+      "+test=deal",
       "+test=quarter",
       "+test=resets",
       "+test=backpressure +seed=2",
