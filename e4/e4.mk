@@ -12,3 +12,19 @@ e4-%:
 
 # the derivative from its RTL to GDS and feed points
 e4: e4-gds e4-sources
+
+# the derivative's design description is the base's with its define
+E4_DEFINES := SALZBURG_DE_ENGINES=4
+.PHONY: e4-design e4-design-check e4-design-check-fault
+
+e4-design:
+	python3 scripts/derive_design.py design.json e4/design.json $(E4_DEFINES)
+
+e4-design-check:
+	python3 scripts/derive_design.py --check design.json e4/design.json $(E4_DEFINES)
+
+# the check must refuse a description that lost a bench run of the base's
+e4-design-check-fault:
+	@if python3 scripts/derive_design.py --check design.json tests/cases/design/e4_without_deal.json $(E4_DEFINES); then \
+	    echo "derive_design passed a description without the deal run"; exit 1; \
+	fi

@@ -54,6 +54,8 @@ step "ECO: scan shift through every chain" make eco-scan-shift
 step "hand-off views of both revisions: pin order and abstract equal" make compare-views
 step "view comparison fails on a moved pin" make compare-views-fault
 
+step "derivative: design description is the base's with its define" make e4-design-check
+step "derivative: design description check fails on a lost bench run" make e4-design-check-fault
 step "derivative: sign-off lock, design, bench, coverage, mutants at four engines" verdict_ok run signoff/salzburg_de_e4.toml --only lock,design,bench,coverage,mutants
 step "derivative: four-state simulation from reset" make e4-four-state
 step "derivative: layout through detailed routing, sizing and fill" make e4-finish THREADS="$threads"
