@@ -381,6 +381,153 @@ foreach item $sram_buffers {
     set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
 }
 
+# port registers' clocks
+# the sign-off holds every register at a port within a set time of the
+# registers' mean clock arrival; on a wide die the tree reaches the far
+# edge's pass-through stage late, so each leaf that clocks a late port
+# register is hung on the net of the ungated tree whose arrival brings it
+# nearest the mean, where that net has room under the fanout limit
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach bterm [$block getBTerms] {
+        set nets [list [$bterm getNet] 0]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net depth]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] in {D Q}} {
+                    dict set registers [$inst getName] $inst
+                } elseif {$depth < 2 && [regexp {^sg13g2_buf_\d+$} $master]} {
+                    foreach other [$inst getITerms] {
+                        if {$other ne $iterm && [[$other getMTerm] getName] in {A X}} {
+                            lappend nets [$other getNet] [expr {$depth + 1}]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+# the nets of the ungated tree that carry clk uninverted, with their arrivals
+proc clock_taps {clock_net} {
+    set taps {}
+    set pending [list $clock_net 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net inverted]
+        set driver [driver_of $net]
+        if {!$inverted && $driver ne ""} {
+            set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            lassign [$driver getAvgXY] found x y
+            lappend taps [list $net [clock_arrival $pin slow] $x $y]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]
+                    }
+                }
+            }
+        }
+    }
+    return $taps
+}
+
+# the cell to hang for a late register: the clock gate that its clock passes,
+# else its leaf buffer; with the input pin and the register's delay from it
+proc clock_anchor {register} {
+    set net [[$register findITerm CLK] getNet]
+    set leaf ""
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            return [list $inst [$inst findITerm CLK]]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+            break
+        }
+        if {$leaf eq ""} {
+            set leaf [list $inst $kind]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    lassign $leaf inst kind
+    if {$leaf eq "" || $kind ne "buf"} {
+        return ""
+    }
+    return [list $inst [$inst findITerm A]]
+}
+
+if {$::env(PORT_CLOCK_REACH) ne ""} {
+    estimate_parasitics -placement
+    set port_taps [clock_taps $clock_net]
+    set mean [mean_clock_arrival clk slow]
+    set anchors [dict create]
+    foreach register [port_registers] {
+        if {[catch {clock_arrival [get_pins "[$register getName]/CLK"] slow} arrival] ||
+            $arrival - $mean <= $::env(PORT_CLOCK_REACH)} {
+            continue
+        }
+        set anchor [clock_anchor $register]
+        if {$anchor eq ""} {
+            continue
+        }
+        lassign $anchor inst input
+        set name [$inst getName]
+        if {![dict exists $anchors $name] || $arrival > [lindex [dict get $anchors $name] 2]} {
+            dict set anchors $name [list $inst $input $arrival]
+        }
+    }
+    set moved 0
+    dict for {name item} $anchors {
+        lassign $item inst input latest
+        set input_pin [get_pins "$name/[[$input getMTerm] getName]"]
+        set own_delay [expr {$latest - [clock_arrival $input_pin slow]}]
+        lassign [$input getAvgXY] found anchor_x anchor_y
+        set best ""
+        foreach tap $port_taps {
+            lassign $tap net arrival x y
+            if {$net eq [$input getNet] || [llength [$net getITerms]] >= 8} {
+                continue
+            }
+            set distance [to_um [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]]
+            set estimate [expr {$arrival + $own_delay + $distance * 0.0002}]
+            set cost [expr {abs($estimate - $mean - $::env(PORT_CLOCK_REACH) / 2) + $distance * 0.0002}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net]
+            }
+        }
+        if {$best ne ""} {
+            $input disconnect
+            $input connect [lindex $best 1]
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    set latest 0
+    foreach register [port_registers] {
+        if {![catch {clock_arrival [get_pins "[$register getName]/CLK"] slow} arrival]} {
+            set latest [expr {max($latest, $arrival - $mean)}]
+        }
+    }
+    puts [format "port register clocks: %d clock gates or leaves hung earlier, latest register %.3f ns after the mean %.3f ns" \
+        $moved $latest $mean]
+    detailed_placement
+}
+
 # port budgets follow the tree
 read_constraints
 estimate_parasitics -placement

@@ -23,3 +23,8 @@ VIEW_SOURCE_DIR := $(PNR_DIR)
 VIEWS_DIR := $(PNR_DIR)/views
 VIEW_SPEF := $(PNR_DIR)/6_final.spef
 $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+
+# the sign-off holds port registers within 0.5 ns of the registers' mean
+# clock arrival, and the east pass-through stage of this wider die came
+# 0.575 ns late
+export PORT_CLOCK_REACH := 0.3
