@@ -167,3 +167,44 @@ inside the block, on-chip variation derates and the IR drop, so the chip's
 timing across the boundary should be confirmed flat with the netlist and
 SPEF. `make compare-views` holds the ECO revision's pin order file and
 abstract to the base revision's.
+
+Four-engine derivative
+----------------------
+
+The derivative `salzburg_de_e4` is a block of its own, with four engines and
+twelve SRAMs, for a chip that needs one estimate every 40 cycles. Its ports,
+clocks, modes, port budgets, resets and test scheme are the base revision's;
+`make e4` builds it and `make e4-views` writes its views, the same set as
+the base's, to build/e4/pnr/views. It differs from the base as follows.
+
+======================  ========================================================
+Item                    Four-engine derivative
+======================  ========================================================
+`ID` register           0x5DE0_0104
+outline                 die 2275.20 x 1750.14 um (3,981,919 um2), core 10.08 um
+                        and 11.34 um in from the die's edges
+cells                   142,400 routed, without filler (116,190 without buffers
+                        and ties)
+pins                    the same pins on the same edges and layers; their
+                        positions and order along the edges differ (the
+                        derivative's pin order file): pass-through 614.5 to
+                        1131.9 um up the west and east edges, samples 949.0 to
+                        1216.8 um along the north edge, all south pins within
+                        883.7 to 1391.5 um
+BIST                    `bist_select` 0 to 11, three SRAMs an engine
+scan chains             15 of 696 or 697 flops on `clk`, one of 94 on `pclk`
+                        (10,545 scan flops)
+supply                  15 VDD and 15 VSS TopMetal1 straps at the base's width
+                        and pitch; feed points at 165 VDD and 180 VSS crossings
+                        with the chip's TopMetal2 straps
+IR drop                 0.311% (VDD), 0.183% (VSS) at the workload, leaving 2.69%
+                        and 2.82% of the 3% limit to the chip
+power (typical)         96.92 mW at the workload
+throughput              38.03 cycles per estimate in the workload, 152.1 cycles
+                        per window and engine
+timing                  setup +0.096 ns, hold +0.097 ns at sign-off
+======================  ========================================================
+
+The IR drop figure assumes, as for the base, TopMetal2 straps of the same
+width and pitch as the block's TopMetal1 straps and a feed point at every
+crossing of two straps of one net.

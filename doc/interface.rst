@@ -323,3 +323,22 @@ differ at the ports:
   For the same lines and registers, a result's lag, pass count, converged
   flag and low flag can therefore differ from the base revision's. Results
   still leave in dealing order, one per window, with the same format.
+
+Four-engine derivative
+----------------------
+
+The four-engine derivative (`salzburg_de_e4`) has the base revision's ports,
+widths, stream formats, registers, resets and order rules, with `ENGINES` =
+4. The engine count shows at the ports in three places:
+
+* `ID` reads 0x5DE0_0104.
+* `bist_select` reaches twelve SRAMs, 0 to 11 (engine 3's reference, frame
+  and tap banks are 9, 10 and 11); 12 to 15 select no SRAM, read 0 and
+  write nothing. The port stays 4 bits wide.
+* Tracking lines are dealt to engines 0 to 3 in turn, and `TAP_ADDR` bits
+  10:8 read engine 0 to 3 (4 or more reads engine 0).
+
+Results leave in dealing order with the same values as in the base
+revision, since they do not depend on the engine count. A line is searched
+about a third sooner on average: the workload takes 38.03 cycles per
+estimate against 50.71.

@@ -506,3 +506,73 @@ incrementally on the changed nets, followed by the GDS. At most 400 logic
 cells may be added or moved in all; filler is not counted, and its
 removal and refill are reported apart. The revision is signed off with the
 same limits as the base.
+
+Four-engine derivative
+----------------------
+
+The derivative (`salzburg_de_e4`) is the frozen RTL with four engines, the
+product line's planned size. Its design description defines
+`SALZBURG_DE_ENGINES` as 4, which sets the default of the top's `ENGINES`
+parameter, so the testbench and every check read the same top with no
+parameter override, and the base revision's RTL keeps three engines (its
+synthesized netlist and every layout DEF rebuild unchanged). The derivative
+has eight 256x32 and four 64x64 SRAMs, and its ports, clocks, modes, port
+budgets and reset behaviour are the base revision's. The results do not
+depend on the engine count, so the derivative is tested against the same
+model vectors.
+
+=========================  ==================================================
+Quantity                   Value
+=========================  ==================================================
+cells at first synthesis   119,153 (116,202 without buffers and ties),
+                           10,545 registers
+against the plan           about 100,000 instances: 19% over
+throughput                 38.03 cycles per estimate, 152.1 per engine
+                           (workload)
+standard cells             1,738,758 um2 (flops at their scan twin's area)
+macros                     597,865 um2
+core                       2255.04 x 1727.46 um
+die                        2275.20 x 1750.14 um (3,981,919 um2)
+=========================  ==================================================
+
+The outline is derived as for the base revision, at 60% utilization at the
+first placement and a die 1.3 times as wide as tall, and is then fixed in the
+derivative's settings; the floorplan check refuses any other.
+
+The floorplan is the base's with the fourth quadrant filled. Engines 0 and 1
+take the north-west and north-east quadrants, engines 2 and 3 the south-west
+and south-east, each with its reference and frame banks against its outer
+edge and its tap bank about 400 um further in, pins facing. The
+memory-side units sit in each engine's channel and the loop units in the
+middle band beside the opening at the tap bank's inner end, as in the base.
+`ingest` deals lines to the four engines from the centre of the north edge,
+and the result merge, APB bridge, control registers and BIST access hold the
+south gap between the south bank pairs, next to their pins. The
+pass-through's first stage sits at the west pins and its second at the east
+pins, with the long run between them in the middle band. The die is 282 um
+wider than the base's, so the scan enable no longer reaches the placement
+regions' buffers from the port in one net within the slew limit: the port
+drives one trunk buffer, which drives the buffers of the two middle regions
+and one buffer for each of the west and east halves.
+
+The grid is the base's: TopMetal1 straps 2.2 um wide at 151.2 um for each
+net, the first 2.0 um inside the core's west edge, and Metal5 straps over
+each SRAM. Its derivation holds for this outline because it rests on the
+current of one rail over one pitch, and the derivative draws about the same
+current per unit of core area as the base: 24.9 mW per mm2 of core at the
+workload against 27.2 mW. The SRAMs are the
+base's, so every one is crossed by at least two straps of each net. The
+block keeps 1% of the 3% limit, and the routed derivative drops 0.311% on VDD and
+0.183% on VSS (sign-off of the final layout), leaving 2.69% and 2.82% to the
+chip.
+
+The clock tree's leaves drive at most seven registers, as in the base, so
+that each has room for an ECO flop. The 10,545 scan flops form 15 chains of
+696 or 697 flops on `clk` and one of 94 on `pclk`.
+
+The sign-off's slow corner takes the extraction rules' capacitance 1.12
+times over, and on this die's longer, weakly driven paths it read up to
+0.31 ns less slack than the route stage's nominal extraction. A sizing ECO
+on the routed database therefore times the slow corner with the capacitance
+so scaled and sizes up the cells of every path under 0.05 ns of slack;
+only the resized cells move and only their nets are routed again.
