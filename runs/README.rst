@@ -30,17 +30,23 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 09 ECO, script extraction    routed     +0.187    0         +0.095     0         0    core 2,982,148
 09 ECO, sign-off             signoff    +0.117    0         +0.086     0         0    core 2,982,148
 10 base release              signoff    +0.125    0         +0.080     0         0    core 2,982,148
+12 e4 first layout           signoff    +0.076    0         +0.064     0         0    core 3,895,491
+12 e4 scan enable trunk      signoff    -0.001    -0.001    +0.093     0         0    core 3,895,491
+12 e4 sizing ECO             signoff    +0.092    0         +0.093     0         0    core 3,895,491
+12 e4 port clocks, final     signoff    +0.096    0         +0.097     0         0    core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
-11_release_1_0_1.rst (overflow
+11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst (overflow
 in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
-the recorded sign-off figures in signoff.csv. Pictures of the last layout:
-layout.png (the base revision, `make picture`).
+the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
+signoff_timing_e4.txt for the derivative (record 12). Pictures of the last layout:
+layout.png (the base revision, `make picture`) and layout_e4.png (the
+derivative, `make e4-picture`).
 
 Releases
 --------
