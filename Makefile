@@ -49,7 +49,7 @@ signoff: $(BUILD)/pnr/6_final.gds sources eco e4
 	$(MAKE) eco-model eco-equivalence eco-equivalence-fault eco-scan-shift compare-views compare-views-fault
 	$(MAKE) e4-check-floorplan e4-check-floorplan-fault e4-route-checks-fault e4-scan-shift e4-scan-shift-fault \
 	    e4-four-state e4-four-state-fault
-	$(MAKE) e4-equivalence EQ_NETLIST=$(BUILD)/e4/pnr/3_place.v EQ_DIR=$(BUILD)/e4/equivalence_place
+	$(MAKE) e4-equivalence-placed
 	$(MAKE) e4-equivalence-layout e4-equivalence-layout-fault
 
 clean:

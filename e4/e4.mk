@@ -28,3 +28,13 @@ e4-design-check-fault:
 	@if python3 scripts/derive_design.py --check design.json tests/cases/design/e4_without_deal.json $(E4_DEFINES); then \
 	    echo "derive_design passed a description without the deal run"; exit 1; \
 	fi
+
+# the derivative's placed netlist proved equal to the RTL in two steps, as the
+# ECO revision's: its synthesis netlist against the RTL, then the placed
+# netlist against that netlist, register by register; the direct proof of
+# the placed netlist against the RTL ran for over 50 minutes undecided
+.PHONY: e4-equivalence-placed
+e4-equivalence-placed:
+	$(MAKE) e4-equivalence EQ_DIR=$(E4_BUILD)/equivalence_synth
+	$(MAKE) e4-equivalence-layout EQ_GOLDEN=$(E4_BUILD)/synth/salzburg_de.v EQ_ROUTED=$(E4_BUILD)/pnr/3_place.v \
+	    EQ_LAYOUT_DIR=$(E4_BUILD)/equivalence_place_synth

@@ -63,6 +63,7 @@ step "derivative: floorplan and scan targets" make e4-check-floorplan
 step "derivative: floorplan targets fail on a bad layout" make e4-check-floorplan-fault
 step "derivative: early sign-off on the placed layout" verdict_ok run signoff/salzburg_de_e4.toml --early build/e4/pnr/3_place.def
 step "derivative: scan shift through every chain of the routed netlist" make e4-scan-shift
+step "derivative: equivalence of the placed netlist with the RTL, through the synthesis netlist" make e4-equivalence-placed THREADS="$threads"
 step "derivative: equivalence of the routed netlist with the placed netlist" make e4-equivalence-layout
 
 for name in "${failures[@]}"; do
