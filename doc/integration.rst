@@ -139,7 +139,8 @@ Views
 -----
 
 `make views` writes the base revision's hand-off views to build/pnr/views,
-and `make eco-views` those of the ECO revision to build/eco/pnr/views:
+`make eco-views` those of the ECO revision to build/eco/pnr/views and
+`make e4-views` those of the four-engine derivative to build/e4/pnr/views:
 
 =======================  =================================================
 File                     Contents

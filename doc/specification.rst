@@ -270,14 +270,17 @@ core                       1972.32 x 1512.00 um
 die                        1992.48 x 1534.68 um (3,057,819 um2)
 =========================  ==================================================
 
-The RTL is frozen at commit a215d2d, the last change to rtl/, and the outline
+The RTL is frozen at commit a215d2d, and the outline
 above is the one that 60% starting utilization and the 1.3 ratio give for
 it. A later change of the RTL needs a reason from a report, a review
 finding or a failing test. The flow takes this die and its core (10.08 um
 and 11.34 um in from the die's edges, a whole number of sites and rows) as
 fixed values rather than deriving them on each run. The floorplan stage
 still prints the derivation for comparison, and the floorplan check refuses
-a layout whose die or core differs from them.
+a layout whose die or core differs from them. The one later change to rtl/
+(commit 1c7e13c) gives the top's engine count a define as its default, for
+the four-engine derivative, and leaves the base's synthesized netlist and
+layout unchanged.
 
 Engines 0 and 1 take the north-west and north-east quadrants and engine 2
 the south-west. Each engine's reference and frame banks sit side by side
@@ -576,3 +579,11 @@ times over, and on this die's longer, weakly driven paths it read up to
 on the routed database therefore times the slow corner with the capacitance
 so scaled and sizes up the cells of every path under 0.05 ns of slack;
 only the resized cells move and only their nets are routed again.
+
+The sign-off holds every register at a port within 0.5 ns of the registers'
+mean clock arrival. The pass-through's second stage has a clock gate of its
+own, and on this die its flops came 0.575 ns after the mean. After the clock
+tree is built, the clock gate, or for an ungated register its leaf buffer,
+of every port register more than 0.3 ns after the mean is hung on the net of
+the ungated tree that brings its latest register nearest 0.15 ns after the
+mean, where that net has room under the fanout limit of 8.

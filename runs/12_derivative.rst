@@ -152,7 +152,18 @@ cycles per estimate per engine are met. The project's own checks on the
 derivative (floorplan and its fault, route checks' fault, scan shift and its
 fault, four-state and its fault, equivalence of the routed netlist with the
 placed one and its fault, design description and its fault) pass, each
-failing on its bad input. EQUIVALENCE_PLACED
+failing on its bad input. The placed netlist is proved equal to the RTL in
+two steps, as for the ECO revision: the synthesis netlist against the RTL
+(EQUIVALENT, 82 s) and the placed netlist against the synthesis netlist
+register by register (EQUIVALENT, 5 s). A direct proof of the placed netlist
+against the RTL, which takes the base about a minute, ended after 68 minutes
+with four threads on a loaded machine without a verdict:
+
+::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof the certificate cannot be written: merges have closed a loop
+
+It stays open; the two steps above stand in for it.
 
 Not checked
 -----------
