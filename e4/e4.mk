@@ -32,7 +32,7 @@ e4-design-check-fault:
 # the derivative's placed netlist proved equal to the RTL in two steps, as the
 # ECO revision's: its synthesis netlist against the RTL, then the placed
 # netlist against that netlist, register by register; the direct proof of
-# the placed netlist against the RTL ran for over 50 minutes undecided
+# the placed netlist against the RTL ended after 68 minutes without a verdict
 .PHONY: e4-equivalence-placed
 e4-equivalence-placed:
 	$(MAKE) e4-equivalence EQ_DIR=$(E4_BUILD)/equivalence_synth
