@@ -520,7 +520,10 @@ parameter, so the testbench and every check read the same top with no
 parameter override, and the base revision's RTL keeps three engines (its
 synthesized netlist and every layout DEF rebuild unchanged). The derivative
 has eight 256x32 and four 64x64 SRAMs, and its ports, clocks, modes, port
-budgets and reset behaviour are the base revision's. The results do not
+budgets and reset behaviour are the base revision's. The engine count
+shows at the ports only in values: `ID` reads 0x5DE0_0104, `bist_select`
+reaches twelve SRAMs (0 to 11) on the same four bits, and lines are dealt to
+four engines in turn. The results do not
 depend on the engine count, so the derivative is tested against the same
 model vectors.
 
