@@ -58,4 +58,7 @@ Release  Commit    Release runs
                    8bf1a22 (32 passed), record 10
 1.0.1    914f14d   ECO revision on 914f14d (SIGNOFF PASS, 32 passed), record
                    11; the base's inputs are unchanged since its 1.0 run
+1.1      ce11cf5   base on d9f7af6 (31 passed), ECO revision on 5d5768b (32),
+                   derivative on ce11cf5 (31), record 13; make signoff from a
+                   clean checkout of cf2719b
 =======  ========  ===========================================================
