@@ -37,11 +37,11 @@ since the layouts have no metal fill.
 CI
 --
 
-`make check` on a clean clone of commit 0187020 with an empty HOME, as CI
-runs it, while a whole sign-off and an equivalence proof ran beside it:
-`checks: 36 passed, 0 failed` in 24 min 19 s. The two-step equivalence of
-the derivative's placed netlist was added to it afterwards (about 1.5 min
-more).
+`make check` on a clean clone of commit 8843b68 with an empty HOME, as CI
+runs it, with nothing else running: `checks: 37 passed, 0 failed` in
+18 min 20 s of wall time (89 min of CPU time), the derivative's function
+checks, layout through sizing and fill, early sign-off, scan shift and both
+equivalence steps included.
 
 make signoff from a clean checkout
 ----------------------------------
