@@ -79,3 +79,10 @@ max = 40
 figure = "bench_engines"
 min = 4
 max = 4
+
+# outline fixed for the derivative: 2275.20 x 1750.14 um die, from 60%
+# starting utilization and a width 1.3 times the height
+[[goal]]
+figure = "die_area_um2"
+min = 3981600
+max = 3982300
