@@ -180,8 +180,17 @@ foreach macro [macros] {
 
 # clock tree
 # IHP's libraries allow a fanout of 8 on every pin, clock nets included
+# spare flops are free while the tree builder hangs them on leaves, and held
+# at their size before and after
+if {$::env(SPARE_CELLS)} {
+    source flow/spares.tcl
+    hold_spare_flops 0
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+if {$::env(SPARE_CELLS)} {
+    hold_spare_flops 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -73,6 +73,10 @@ export MACRO_STRAP_PITCH := 10.0
 
 # placement
 export PLACE_DENSITY := 0.68
+# spare islands for a change of metal and via masks alone, 0 for none, and
+# the layers of the nets that such a change will route again, empty for any
+export SPARE_CELLS := 0
+export ECO_NET_LAYERS :=
 export SETUP_MARGIN := 0.0
 export SCAN_CHAINS := 16
 export SCAN_CLOCKS := clk pclk
@@ -101,13 +105,14 @@ export LIMIT_MARGIN := 10
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# the capacitance scale of each corner from placement on, as corner and
+# factor pairs; empty for the extraction rules' own at every corner
+export SIGNOFF_CAP_SCALE :=
+# the rules of the routed repair, which times every corner with one extraction
+export ROUTED_RCX_RULES := $(RCX_RULES)
 
 # finish
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# setup margin of a sizing ECO on the routed database, empty for none, and
-# the capacitance scale of its slow corner
-export ROUTED_SIZING_MARGIN :=
-export ROUTED_SIZING_CAP_SCALE := 1.12
 
 # layout stream
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
@@ -124,18 +129,18 @@ FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(D
     $(WEST_PINS) $(EAST_PINS) $(NORTH_PINS) $(NORTH_UNITS) $(SOUTH_UNITS) $(UNIT_REGION_DENSITY) \
     $(TAP_END_GAP) $(TAP_STAGGER) $(OPENING_DENSITY) $(OPENING_KEEPOUT) $(OPENING_REACH) $(TIE_SEPARATION) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_TRUNK) $(MEMORY_UNITS) $(ENGINE_REGION_DENSITY) $(ENGINE_REGION_GAP)
 PDN_SETTINGS := $(RAIL_WIDTH) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_STRAP_WIDTH) $(MACRO_STRAP_PITCH)
-PLACE_SETTINGS := $(PLACE_REPAIR_ARGS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS)
+PLACE_SETTINGS := $(PLACE_REPAIR_ARGS) $(PLACE_DENSITY) $(SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_CLOCKS) $(SCAN_CLOCK_CHAINS) $(SPARE_CELLS) $(SIGNOFF_CAP_SCALE) $(ECO_PATH_MARGIN)
 CTS_SETTINGS := $(CTS_CLUSTER_SIZE) $(SRAM_CLOCK_ADVANCE) $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_BUFFER_DELAY) $(PORT_CLOCK_REACH) \
-    $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(DOUT_REGISTER_ROWS) $(DOUT_REGISTER_REACH) $(SETUP_MARGIN) $(MACRO_HALO)
+    $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(DOUT_REGISTER_ROWS) $(DOUT_REGISTER_REACH) $(SETUP_MARGIN) $(MACRO_HALO) $(SIGNOFF_CAP_SCALE) $(ECO_PATH_MARGIN)
 ROUTE_SETTINGS := $(ROUTING_LAYER_ADJUSTMENTS) $(GR_CRITICAL_NETS) $(ROUTED_SETUP_MARGIN) $(LIMIT_MARGIN) $(ANTENNA_CELL) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-    $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN)
+    $(SETUP_MARGIN) $(HOLD_MARGIN) $(SRAM_HOLD_MARGIN) $(SIGNOFF_CAP_SCALE) $(ECO_PATH_MARGIN)
 
 $(eval $(call content_stamp,pnr_floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOORPLAN_SETTINGS)))
 $(eval $(call content_stamp,pnr_pdn,flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS)))
-$(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
-$(eval $(call content_stamp,pnr_cts,$(PNR_SDC) flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS)))
-$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/route.tcl flow/route_checks.tcl $(POST_ROUTE_TCL) $(RCX_RULES),$(ROUTE_SETTINGS)))
-$(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl flow/route_checks.tcl flow/scale_spef.py $(RCX_RULES),$(FILL_CELLS) $(ROUTED_SIZING_MARGIN) $(ROUTED_SIZING_CAP_SCALE) $(ROUTING_LAYER_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call content_stamp,pnr_place,$(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl,$(PLACE_SETTINGS) $(FLOORPLAN_SETTINGS)))
+$(eval $(call content_stamp,pnr_cts,$(PNR_SDC) flow/setup.tcl flow/spares.tcl flow/cts.tcl,$(CTS_SETTINGS) $(SPARE_CELLS)))
+$(eval $(call content_stamp,pnr_route,$(PNR_SDC) flow/setup.tcl flow/spares.tcl flow/route.tcl flow/route_checks.tcl flow/extract.tcl $(POST_ROUTE_TCL) $(ECO_ROUTE_TCL) $(RCX_RULES) $(ROUTED_RCX_RULES),$(ROUTE_SETTINGS) $(SPARE_CELLS) $(ECO_NET_LAYERS)))
+$(eval $(call content_stamp,pnr_finish,$(PNR_SDC) flow/setup.tcl flow/finish.tcl flow/route_checks.tcl flow/extract.tcl $(RCX_RULES),$(FILL_CELLS) $(SIGNOFF_CAP_SCALE)))
 $(eval $(call content_stamp,pnr_gds,flow/gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(GDS_FILES),$(TOP)))
 $(call stamp,pnr_floorplan): $(PNR_NETLIST)
 

@@ -25,8 +25,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spare islands, their flops stitched with the rest
+if {$::env(SPARE_CELLS)} {
+    source flow/spares.tcl
+    add_spare_islands
+}
+
 # scan chains by location
 stitch_scan_chains
+if {$::env(SPARE_CELLS)} {
+    hold_spare_flops 1
+}
 
 # ports and electrical repair
 estimate_parasitics -placement

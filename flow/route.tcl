@@ -42,6 +42,14 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# the nets that the spares' change of metal will rewire keep to its layers
+if {$::env(SPARE_CELLS) && $::env(ECO_NET_LAYERS) ne ""} {
+    source flow/spares.tcl
+    set nets [eco_prone_nets]
+    source $::env(ECO_ROUTE_TCL)
+    puts "nets kept on $::env(ECO_NET_LAYERS) for the ECO: [llength $nets]"
+}
+
 # global route
 # an overflow stops the stage here, before detailed routing
 file delete $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
@@ -86,6 +94,13 @@ check_antennas -report_file $reports/5_route_antennas_global.rpt
 detailed_route -output_drc $reports/5_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+# the room kept for the damping has served placement, the clock tree and
+# global routing; the routed repair and every later timing take the real
+# constraints, so that the repair works on the paths that fail them
+if {[info exists ::env(ECO_PATH_MARGIN)] && $::env(ECO_PATH_MARGIN) ne ""} {
+    unset_path_exceptions -setup -from [step_registers]
+}
+
 # the router's own repair on extracted parasitics, where the tools name one
 if {[info exists ::env(POST_ROUTE_TCL)] && $::env(POST_ROUTE_TCL) ne ""} {
     source $::env(POST_ROUTE_TCL)
@@ -116,11 +131,15 @@ puts "unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
 
 write_stage 5_route
 
-# timing on extracted parasitics; the database is written first, since
-# extraction drops the router's patches
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef $::env(RESULTS_DIR)/5_route.spef
+# timing on extracted parasitics, as the sign-off times it; the database is
+# written first, since extraction drops the router's patches
+if {[signoff_scales] ne ""} {
+    signoff_extraction $::env(RESULTS_DIR)/5_route.def $::env(RESULTS_DIR)/5_route.spef
+} else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_route.spef
+    read_spef $::env(RESULTS_DIR)/5_route.spef
+}
 report_slack "extracted"
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 -format full_clock_expanded \

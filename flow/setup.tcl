@@ -11,6 +11,90 @@ foreach lib $::env(FAST_LIB_FILES) {
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[signoff_scales] ne ""} {
+        corner_wire_rc
+    }
+    if {[info exists ::env(ECO_PATH_MARGIN)] && $::env(ECO_PATH_MARGIN) ne ""} {
+        eco_path_margin $::env(ECO_PATH_MARGIN)
+    }
+}
+
+# paths from the step registers of each lag update end sooner by the margin,
+# in the layout's own timing only: the damping later puts a spare flop, a
+# select buffer and a multiplexer ahead of the same subtraction, and a
+# change of metal alone can size no cell; the bound counts the launching
+# register's clock latency but not the capturing one's, so it asks for about
+# that latency (2.1 ns on the engines' gated clocks) more than the margin
+proc eco_path_margin {margin} {
+    set period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$period - $margin}] -from [step_registers]
+}
+
+proc step_registers {} {
+    set steps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {u_lag_update\.step\\?\[\d+\\?\]\$_DFF_PN0_$} [$inst getName]]} {
+            lappend steps [$inst getName]
+        }
+    }
+    if {[llength $steps] == 0} {
+        error "no step register for the ECO's path margin"
+    }
+    return [get_cells $steps]
+}
+
+# capacitance of each corner as the sign-off takes it from the extraction
+# rules, or empty for the rules' own at every corner
+proc signoff_scales {} {
+    if {[info exists ::env(SIGNOFF_CAP_SCALE)]} {
+        return $::env(SIGNOFF_CAP_SCALE)
+    }
+    return ""
+}
+
+# estimates at each corner with the platform's wire values, capacitance
+# scaled as the sign-off scales it, and the technology's via resistance,
+# which the sign-off's extraction takes
+proc corner_wire_rc {} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    set tech [ord::get_db_tech]
+    foreach {corner scale} [signoff_scales] {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_layer_rc -via (\S+) } $line -> via]} {
+                set_layer_rc -corner $corner -via $via -resistance [expr {[[$tech findLayer $via] getResistance] / 1000.0}]
+            }
+        }
+    }
+}
+
+# the routed layout in DEF extracted by the sign-off's extractor, for the timer
+proc signoff_extraction {def spef} {
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_splash -no_init -threads $::env(PNR_THREADS) -exit flow/extract.tcl \
+        > [file rootname $spef]_extract.log 2>@1
+    read_extracted $spef
+}
+
+# extracted parasitics for the timer, each corner's capacitance scaled as the
+# sign-off scales it
+proc read_extracted {spef} {
+    if {[signoff_scales] eq ""} {
+        read_spef $spef
+        return
+    }
+    foreach {corner scale} [signoff_scales] {
+        set scaled [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+        exec grep -q -x "\\*C_UNIT $scale PF" $scaled
+        read_spef -corner $corner $scaled
+    }
 }
 
 proc read_stage {name} {
