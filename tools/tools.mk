@@ -22,6 +22,9 @@ PNR = laypnr -no_init -no_splash -exit
 # the route stage's last repair, a command of the router's own
 export POST_ROUTE_TCL := tools/post_route.tcl
 
+# layers of the nets that a change of metal alone routes again
+export ECO_ROUTE_TCL := tools/eco_route.tcl
+
 # setup repair of the placement keeps the cones of logic as synthesis built them
 export PLACE_REPAIR_ARGS := -skip_remap
 
@@ -50,11 +53,18 @@ equivalence: $(EQ_DIR)/equivalent
 EQ_GOLDEN ?= $(BUILD)/pnr/3_place.v
 EQ_ROUTED ?= $(BUILD)/pnr/6_final.v
 EQ_LAYOUT_DIR ?= $(BUILD)/equivalence_layout
+# spare flops that the golden netlist lacks: with EQ_SPARES set, the unused
+# ones are taken out of a copy of the candidate and the used ones renamed
+# after the registers that EQ_SPARE_REGISTERS lists
+EQ_SPARES ?=
+EQ_SPARE_REGISTERS ?=
+EQ_CANDIDATE = $(if $(EQ_SPARES),$(EQ_LAYOUT_DIR)/stripped.v,$(EQ_ROUTED))
 
-$(EQ_LAYOUT_DIR)/equivalent: $(EQ_GOLDEN) $(EQ_ROUTED) tools/eqcheck_netlists.sh
+$(EQ_LAYOUT_DIR)/equivalent: $(EQ_GOLDEN) $(EQ_ROUTED) tools/eqcheck_netlists.sh scripts/strip_spares.py
 	@mkdir -p $(EQ_LAYOUT_DIR)
 	@rm -f $@
-	bash tools/eqcheck_netlists.sh $(EQ_GOLDEN) $(EQ_ROUTED) $(TOP) $(THREADS) $(EQ_LAYOUT_DIR) \
+	$(if $(EQ_SPARES),python3 scripts/strip_spares.py $(EQ_ROUTED) $(EQ_CANDIDATE) $(EQ_SPARE_REGISTERS))
+	bash tools/eqcheck_netlists.sh $(EQ_GOLDEN) $(EQ_CANDIDATE) $(TOP) $(THREADS) $(EQ_LAYOUT_DIR) \
 		> $(EQ_LAYOUT_DIR)/run.log 2>&1 || { tail -n 20 $(EQ_LAYOUT_DIR)/run.log; exit 1; }
 	@grep -h "Verdict" $(EQ_LAYOUT_DIR)/run.log
 	@touch $@
@@ -64,7 +74,8 @@ equivalence-layout: $(EQ_LAYOUT_DIR)/equivalent
 # the same proof must refuse a routed netlist with one gate changed
 equivalence-layout-fault: $(EQ_GOLDEN) $(EQ_ROUTED)
 	@mkdir -p $(EQ_LAYOUT_DIR)/fault
-	python3 tests/faults/changed_gate.py $(EQ_ROUTED) $(EQ_LAYOUT_DIR)/fault/6_final.v
+	$(if $(EQ_SPARES),python3 scripts/strip_spares.py $(EQ_ROUTED) $(EQ_LAYOUT_DIR)/fault/stripped.v $(EQ_SPARE_REGISTERS))
+	python3 tests/faults/changed_gate.py $(if $(EQ_SPARES),$(EQ_LAYOUT_DIR)/fault/stripped.v,$(EQ_ROUTED)) $(EQ_LAYOUT_DIR)/fault/6_final.v
 	@if bash tools/eqcheck_netlists.sh $(EQ_GOLDEN) $(EQ_LAYOUT_DIR)/fault/6_final.v $(TOP) $(THREADS) \
 	    $(EQ_LAYOUT_DIR)/fault/run > $(EQ_LAYOUT_DIR)/fault/run.log 2>&1; then \
 	    echo "the equivalence proof passed a netlist with a changed gate"; exit 1; \
