@@ -29,6 +29,21 @@ e4-design-check-fault:
 	    echo "derive_design passed a description without the deal run"; exit 1; \
 	fi
 
+# the derivative's ECO revision: the ECO's description with the same define
+.PHONY: e4-eco-design e4-eco-design-check e4-eco-design-check-fault
+
+e4-eco-design:
+	python3 scripts/derive_design.py eco/design.json e4/eco_design.json $(E4_DEFINES)
+
+e4-eco-design-check:
+	python3 scripts/derive_design.py --check eco/design.json e4/eco_design.json $(E4_DEFINES)
+
+# the check must refuse a description that lost the ECO's damping run
+e4-eco-design-check-fault:
+	@if python3 scripts/derive_design.py --check eco/design.json tests/cases/design/e4_eco_without_damping.json $(E4_DEFINES); then \
+	    echo "derive_design passed a description without the damping run"; exit 1; \
+	fi
+
 # the derivative's placed netlist proved equal to the RTL in two steps, as the
 # ECO revision's: its synthesis netlist against the RTL, then the placed
 # netlist against that netlist, register by register; the direct proof of
@@ -36,5 +51,5 @@ e4-design-check-fault:
 .PHONY: e4-equivalence-placed
 e4-equivalence-placed:
 	$(MAKE) e4-equivalence EQ_DIR=$(E4_BUILD)/equivalence_synth
-	$(MAKE) e4-equivalence-layout EQ_GOLDEN=$(E4_BUILD)/synth/salzburg_de.v EQ_ROUTED=$(E4_BUILD)/pnr/3_place.v \
+	$(MAKE) e4-equivalence-layout EQ_GOLDEN=$(E4_BUILD)/synth/salzburg_de.v EQ_ROUTED=$(E4_BUILD)/pnr/3_place.v EQ_SPARES=1 \
 	    EQ_LAYOUT_DIR=$(E4_BUILD)/equivalence_place_synth

@@ -25,7 +25,7 @@
  ==============  ==============================================================
  
  Dealing turn
-@@ -115,3 +118,11 @@
+@@ -115,3 +118,17 @@
    that interpolated and reference samples arrive together fails on it in an
    ordinary simulation, but the mutants check of the sign-off simulates the RTL
    without assertions.
@@ -37,6 +37,12 @@
 +  With `GAIN` = 0 every step is 0, and half of 0 is 0, so a flip that should
 +  not occur changes nothing. `last_sign` takes the step's own sign bit and is
 +  not affected.
++* `lag_update`: `last_sign` taken from step bit 18 in place of the sign bit
++  19 (a mutant written by hand and run at four engines, which no run kills).
++  The step is bits 31 to 12 of the product of `GAIN` and the phase, and every
++  case programs a `GAIN` of 0x400 or less, so the step stays under 2^13 in
++  size and bits 13 to 19 all equal its sign. Only a `GAIN` of 0x8000 or more
++  with a phase near half a turn tells the two apart; no case has one.
 --- a/tb/salzburg_de_tb.sv
 +++ b/tb/salzburg_de_tb.sv
 @@ -566,8 +566,8 @@

@@ -27,25 +27,58 @@ eco-synth: $(ECO_SRC)/applied
 
 # layout ECO on the base's final routed database
 ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_SCRIPT ?= flow/eco.tcl
 export ECO_MAX_FANOUT := 8
 export ECO_FILL_REACH := 40
 # clock leaves with room are searched at these distances from the new cells, in um
 export ECO_CLOCK_REACH := 60 120 240 400
 
-$(eval $(call content_stamp,eco_layout,$(PNR_SDC) flow/setup.tcl flow/eco.tcl flow/route_checks.tcl,$(ECO_MAX_FANOUT) $(ECO_FILL_REACH) $(ECO_CLOCK_REACH) $(ROUTING_LAYER_ADJUSTMENTS) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call content_stamp,eco_layout,$(PNR_SDC) flow/setup.tcl flow/extract.tcl $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_FINISH_SCRIPT) $(if $(ECO_ROUTE_SCRIPT),flow/hold_nets.py flow/spare_access.py) flow/route_checks.tcl,$(ECO_MAX_FANOUT) $(ECO_FILL_REACH) $(ECO_CLOCK_REACH) $(ROUTING_LAYER_ADJUSTMENTS) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_ROUTING_LAYERS) $(ECO_RELEASE_REACH) $(ECO_EMPTY_ISLAND)))
 
 $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v &: $(PNR_DIR)/6_final.odb $(call stamp,eco_layout)
 	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
 	$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the router))
-	ECO_BASE=$(PNR_DIR) RESULTS_DIR=$(ECO_PNR_DIR) $(PNR) flow/eco.tcl > $(ECO_PNR_DIR)/logs/eco.log 2>&1 || \
+	@rm -f $(ECO_PNR_DIR)/6_*
+	$(if $(ECO_ROUTE_SCRIPT),python3 flow/spare_access.py $(TECH_LEF) $(SC_LEF) $(PNR_DIR)/6_final.def $(ECO_ROUTING_LAYERS) \
+	    $(ECO_PNR_DIR)/6_0_covered.txt > $(ECO_PNR_DIR)/logs/eco_access.log)
+	ECO_BASE=$(PNR_DIR) RESULTS_DIR=$(ECO_PNR_DIR) $(if $(ECO_ROUTE_SCRIPT),ECO_COVERED_SPARES=$(ECO_PNR_DIR)/6_0_covered.txt) \
+	    $(PNR) $(ECO_SCRIPT) > $(ECO_PNR_DIR)/logs/eco.log 2>&1 || \
 	    { rm -f $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def; tail -30 $(ECO_PNR_DIR)/logs/eco.log; exit 1; }
-	@grep -h -E "^(engine|identity|branch|ECO cells|nets rerouted|router violations|unrouted|extracted|routed layout)" $(ECO_PNR_DIR)/logs/eco.log
+	$(if $(ECO_ROUTE_SCRIPT),$(call eco_held_route))
+	@grep -h -E "^(spare_access|engine|identity|branch|island|spares used|antenna|ECO cells|nets rerouted|hold_nets|router violations|unrouted|extracted|new paths|routed layout)" \
+	    $(ECO_PNR_DIR)/logs/eco*.log
+
+# the metal-only ECO's changed nets routed with every other net held, and
+# their wiring spliced into the patched layout
+define eco_held_route
+python3 flow/hold_nets.py special $(TECH_LEF) $(SC_LEF) $(ECO_PNR_DIR)/6_1_patched.def $(ECO_PNR_DIR)/6_1_changed.txt \
+	    $(ECO_ROUTING_LAYERS) $(ECO_RELEASE_REACH) $(ECO_PNR_DIR)/6_2_scratch.def $(ECO_PNR_DIR)/6_2_rerouted.txt > $(ECO_PNR_DIR)/logs/eco_hold.log
+	RESULTS_DIR=$(ECO_PNR_DIR) $(PNR) $(ECO_ROUTE_SCRIPT) > $(ECO_PNR_DIR)/logs/eco_route.log 2>&1 || \
+	    { tail -30 $(ECO_PNR_DIR)/logs/eco_route.log; exit 1; }
+	python3 flow/hold_nets.py splice $(ECO_PNR_DIR)/6_1_patched.def $(ECO_PNR_DIR)/6_3_routed.def $(ECO_PNR_DIR)/6_2_rerouted.txt \
+	    $(ECO_PNR_DIR)/6_4_spliced.def >> $(ECO_PNR_DIR)/logs/eco_hold.log
+	RESULTS_DIR=$(ECO_PNR_DIR) $(PNR) $(ECO_FINISH_SCRIPT) > $(ECO_PNR_DIR)/logs/eco_finish.log 2>&1 || \
+	    { rm -f $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def; tail -30 $(ECO_PNR_DIR)/logs/eco_finish.log; exit 1; }
+endef
 
 $(ECO_PNR_DIR)/6_final.gds: $(ECO_PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(ECO_PNR_DIR)/logs/6_gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO_PNR_DIR)/logs/6_gds.log; exit 1; }
 
 eco-layout: $(ECO_PNR_DIR)/6_final.gds $(ECO_PNR_DIR)/$(TOP).sources.toml
+
+# a change of metal alone takes every cell from the spares: the script must
+# stop, and add no cell, when an island lacks one
+.PHONY: eco-spares-fault
+ECO_FAULT_DIR := $(ECO_DIR)/fault_spares
+eco-spares-fault: $(PNR_DIR)/6_final.odb
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)/reports
+	@if ECO_BASE=$(PNR_DIR) RESULTS_DIR=$(ECO_FAULT_DIR) ECO_EMPTY_ISLAND="e0_lag sg13g2_mux2_1" \
+	    $(PNR) $(ECO_SCRIPT) > $(ECO_FAULT_DIR)/eco.log 2>&1; then \
+	    echo "the ECO went on without the island's multiplexers"; exit 1; \
+	fi
+	@grep -h "island e0_lag has no free sg13g2_mux2_1" $(ECO_FAULT_DIR)/eco.log
+	@test ! -e $(ECO_FAULT_DIR)/6_final.def || { echo "the failed ECO wrote a layout"; exit 1; }
 
 # the grid is frozen, so these equal the base's feed points
 $(ECO_PNR_DIR)/$(TOP).sources.toml: $(ECO_PNR_DIR)/6_final.def scripts/power_sources.py
@@ -65,12 +98,12 @@ eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
 eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied eco-synth
 	$(MAKE) equivalence EQ_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v EQ_DIR=$(ECO_DIR)/eco_equivalence_synth \
 	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
-	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v \
+	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
 	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
 # the second step must refuse the routed ECO netlist with one gate changed
 eco-equivalence-fault: $(ECO_PNR_DIR)/6_final.v eco-synth
-	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v \
+	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
 	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
 # hand-off views of the ECO revision, and both revisions' pins and abstract held equal
