@@ -14,6 +14,7 @@ UNITS = [
      ("u_apb_bridge", "u_control_registers", "u_core_reset", "u_apb_reset")),
     ("pass-through", "#edc948", ("u_pass_through",)),
     ("bist", "#9c755f", ("u_bist_access",)),
+    ("spare cells", "#000000", ("spare_",)),
 ]
 OTHER_COLOR = "#d4d4d4"
 PIN_GROUPS = [
@@ -26,7 +27,7 @@ PIN_GROUPS = [
     ("pass out", "PASS OUT", "#c9a800"),
 ]
 SHORT = {"ingest": "INGEST", "result merge": "MERGE", "apb and control": "APB/CTRL",
-         "pass-through": "PASS", "bist": "BIST", "other": "OTHER"}
+         "pass-through": "PASS", "bist": "BIST", "spare cells": "SPARES", "other": "OTHER"}
 BANKS = {"ref": "ref", "frame": "frame", "tap": "taps"}
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
 ENGINE = re.compile(r"g_engine\[(\d+)\]\.")
@@ -375,7 +376,9 @@ def main():
                       for match in [ENGINE.match(name)] if match})
     classes = [(f"engine {engine}", f"E{engine}", ENGINE_COLORS[engine % len(ENGINE_COLORS)])
                for engine in engines]
-    classes += [(unit, SHORT[unit], color) for unit, color, prefixes in UNITS]
+    present = {unit_of(name) for name, *rest in components}
+    classes += [(unit, SHORT[unit], color) for unit, color, prefixes in UNITS
+                if unit != "spare cells" or unit in present]
     classes.append(("other", "OTHER", OTHER_COLOR))
 
     # scale and margins

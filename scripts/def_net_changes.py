@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""usage: def_net_changes.py BASE.def CHANGED.def [HELD_LAYER...]: the nets
+whose wiring differs between two layouts, the wire and vias added or taken
+away on each layer, and a failure when a held layer changed"""
+
+import re
+import sys
+from collections import defaultdict
+
+TOKEN = re.compile(r"\(|\)|[^\s()]+")
+
+
+def nets(path):
+    found = {}
+    units = 1000
+    with open(path) as handle:
+        inside = False
+        name = None
+        text = []
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if not inside:
+                if line.startswith("NETS "):
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- ") and name is None:
+                name = stripped.split()[1]
+                text = [stripped]
+            elif name is not None:
+                text.append(stripped)
+            if name is not None and stripped.endswith(";"):
+                found[name] = " ".join(text)
+                name = None
+    if not found:
+        raise SystemExit(f"def_net_changes: no NETS section in {path}")
+    return found, units
+
+
+def wiring(text, units):
+    """wire length in um by layer, via count by name, and the segments and
+    vias themselves"""
+    lengths = defaultdict(float)
+    vias = defaultdict(int)
+    shapes = set()
+    start = text.find("+ ROUTED")
+    if start < 0:
+        return lengths, vias, shapes
+    tokens = TOKEN.findall(text[start:])
+    layer = None
+    last = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+            layer = tokens[index + 1]
+            last = None
+            index += 2
+            continue
+        if token == "(":
+            values = []
+            index += 1
+            while tokens[index] != ")":
+                values.append(tokens[index])
+                index += 1
+            index += 1
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if last is not None:
+                lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / units
+                shapes.add((layer, min(last, (x, y)), max(last, (x, y))))
+            last = (x, y)
+            continue
+        if token in ("+", ";"):
+            if token == "+" and tokens[index + 1] not in ("ROUTED", "FIXED", "COVER"):
+                break
+            index += 1
+            continue
+        if token == "RECT":
+            index += 1
+            while tokens[index] != ")":
+                index += 1
+            index += 1
+            continue
+        if token in ("VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE"):
+            index += 2 if token != "TAPER" else 1
+            continue
+        if last is not None and not token.lstrip("-").isdigit():
+            vias[token] += 1
+            shapes.add((token, last))
+        index += 1
+    return lengths, vias, shapes
+
+
+def main():
+    if len(sys.argv) < 3:
+        raise SystemExit(__doc__)
+    base, units = nets(sys.argv[1])
+    changed, _ = nets(sys.argv[2])
+    held = set(sys.argv[3:])
+    rerouted = []
+    added = defaultdict(float)
+    removed = defaultdict(float)
+    via_change = defaultdict(int)
+    held_changes = []
+    for name in sorted(set(base) | set(changed)):
+        old = base.get(name, "")
+        new = changed.get(name, "")
+        old_route = old[old.find("+ ROUTED"):] if "+ ROUTED" in old else ""
+        new_route = new[new.find("+ ROUTED"):] if "+ ROUTED" in new else ""
+        if old_route == new_route:
+            continue
+        rerouted.append(name)
+        old_lengths, old_vias, old_shapes = wiring(old, units)
+        new_lengths, new_vias, new_shapes = wiring(new, units)
+        for shape in old_shapes ^ new_shapes:
+            if any(shape[0] == layer or shape[0].startswith(layer + "_") for layer in held):
+                held_changes.append(f"{name} {shape[0]}")
+        for layer in set(old_lengths) | set(new_lengths):
+            difference = new_lengths[layer] - old_lengths[layer]
+            if difference > 0:
+                added[layer] += difference
+            else:
+                removed[layer] -= difference
+        for via in set(old_vias) | set(new_vias):
+            via_change[via] += new_vias[via] - old_vias[via]
+    print(f"nets with changed wiring: {len(rerouted)}")
+    for layer in sorted(set(added) | set(removed)):
+        print(f"layer {layer}: {added[layer]:.1f} um added, {removed[layer]:.1f} um taken away")
+    for via in sorted(via_change):
+        if via_change[via]:
+            print(f"via {via}: {via_change[via]:+d}")
+    if held_changes:
+        print(f"FAIL  held layers changed on {len(held_changes)} nets, such as {held_changes[:5]}")
+        sys.exit(1)
+    if held:
+        print(f"held layers unchanged: {' '.join(sorted(held))}")
+
+
+if __name__ == "__main__":
+    main()
