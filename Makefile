@@ -17,9 +17,8 @@ stamp = $(BUILD)/stamps/$(1).md5
 define content_stamp
 $(call stamp,$(1)): FORCE
 	@mkdir -p $$(dir $$@)
-	@md5sum $(2) > $$@.new
-	@echo "$(3)" >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); md5sum $(2) > $$$$new && echo "$(3)" >> $$$$new && \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 include tools/tools.mk
@@ -27,6 +26,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include e4/e4.mk
+include scripts/spares.mk
 
 model:
 	python3 model/make_cases.py
@@ -37,12 +37,13 @@ check:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
-# both revisions and the four-engine derivative from the RTL to GDS, the
-# whole sign-off of each, then the project's own checks
-signoff: $(BUILD)/pnr/6_final.gds sources eco e4
-	signoff run signoff/$(TOP).toml
-	signoff run signoff/$(TOP)_eco.toml
-	signoff run signoff/$(TOP)_e4.toml
+# both revisions, the four-engine derivative and its ECO revision from the RTL
+# to GDS, the release run of each sign-off, then the project's own checks
+signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco
+	signoff run signoff/$(TOP).toml --release
+	signoff run signoff/$(TOP)_eco.toml --release
+	signoff run signoff/$(TOP)_e4.toml --release
+	signoff run signoff/$(TOP)_e4_eco.toml --release
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) equivalence-layout equivalence-layout-fault
@@ -51,6 +52,10 @@ signoff: $(BUILD)/pnr/6_final.gds sources eco e4
 	    e4-four-state e4-four-state-fault
 	$(MAKE) e4-equivalence-placed
 	$(MAKE) e4-equivalence-layout e4-equivalence-layout-fault
+	$(MAKE) e4-design-check e4-design-check-fault e4-eco-design-check e4-eco-design-check-fault
+	$(MAKE) e4-eco-spares-fault e4-eco-equivalence e4-eco-equivalence-fault e4-eco-scan-shift \
+	    e4-compare-views e4-compare-views-fault
+	$(MAKE) e4-spare-map-check spare-map-fault e4-compare-masks compare-masks-fault
 
 clean:
 	rm -rf $(BUILD)/*
