@@ -205,6 +205,30 @@ proc eco_prone_nets {} {
         set net [[[spare_instance $name] findITerm $pin] getNet]
         dict set found [$net getName] $net
     }
+    # the buffer and inverter trees behind the step bits, where the patch may
+    # split the scan path from the subtraction's loads
+    set pending {}
+    foreach {name pin} $pins {
+        if {[regexp {u_lag_update\.step\[\d+\]} $name]} {
+            lappend pending [[[spare_instance $name] findITerm $pin] getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $found [$next getName]]} {
+                    dict set found [$next getName] $next
+                    lappend pending $next
+                }
+            }
+        }
+    }
     # the spares' tie nets and their flops' outputs
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^spare_.*_\d+$} [$inst getName]]} {
