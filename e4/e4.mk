@@ -46,7 +46,9 @@ e4-eco-design-check-fault:
 
 # the derivative's placed netlist proved equal to the RTL in two steps, as the
 # ECO revision's: its synthesis netlist against the RTL, then the placed
-# netlist against that netlist, register by register; the direct proof of
+# netlist against that netlist, register by register, with the spare flops,
+# which the synthesis netlist lacks, taken out of a copy of the placed one
+# (their data inputs are tied and they reset to 0); the direct proof of
 # the placed netlist against the RTL ended after 68 minutes without a verdict
 .PHONY: e4-equivalence-placed
 e4-equivalence-placed:

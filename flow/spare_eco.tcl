@@ -36,6 +36,63 @@ proc pin_net {inst pin} {
     return $net
 }
 
+# whether a load, followed through buffers and inverters, reaches a scan
+# data input or a port, and whether it reaches any other pin
+proc scan_reach {iterm} {
+    set scan 0
+    set logic 0
+    set pending [list $iterm]
+    while {[llength $pending]} {
+        set pending [lassign $pending load]
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "SCD"} {
+            set scan 1
+            continue
+        }
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            set logic 1
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            if {[llength [[$output getNet] getBTerms]]} {
+                set scan 1
+            }
+            lappend pending {*}[loads [$output getNet]]
+        }
+    }
+    return [list $scan $logic]
+}
+
+# the loads to move from a step bit: where a buffer or inverter tree feeds
+# both the scan path and logic, the roots of its branches that feed logic
+# alone, each with whether it sees the bit inverted
+proc logic_roots {iterm inverted} {
+    lassign [scan_reach $iterm] scan logic
+    if {!$scan} {
+        return [list $iterm $inverted]
+    }
+    if {!$logic} {
+        return {}
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+    }
+    set roots {}
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach load [loads [$output getNet]] {
+                lappend roots {*}[logic_roots $load $inverted]
+            }
+        }
+    }
+    return $roots
+}
+
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -207,13 +264,21 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         lappend gain_registers [register "$prefix.u_search_control.pass_gain\[$bit\]\$_DFFE_PN0P_"]
     }
 
-    # the subtraction's loads on each step bit, before the multiplexers take them
+    # the subtraction's loads on each step bit, before the multiplexers take
+    # them; the scan path (a scan data input, or a buffer or inverter tree
+    # that reaches one or a port, as at the end of a chain) stays on the bit
     set moved_loads {}
     for {set bit 0} {$bit < 19} {incr bit} {
         set functional {}
         foreach iterm [loads [lindex $step_nets $bit]] {
-            if {[[$iterm getMTerm] getName] ne "SCD"} {
-                lappend functional $iterm
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            foreach {root inverted} [logic_roots $iterm 0] {
+                if {$inverted} {
+                    error "step bit $bit of engine $engine reaches logic inverted behind its scan path at [[$root getInst] getName]"
+                }
+                lappend functional $root
             }
         }
         if {[llength $functional] == 0} {

@@ -105,6 +105,7 @@ derivative_eco_lane() {
     fi
     needed "derivative ECO: damping from the spare cells on the routed database" make e4-eco-layout THREADS="$threads" || return
     step "derivative ECO: the script stops on an island emptied of its multiplexers" make e4-eco-spares-fault
+    step "derivative ECO: scan shift through every chain, the used spare flops included" make e4-eco-scan-shift
     step "derivative ECO: ports, pins, outline, clock tree, placement, base layers and unchanged masks frozen" \
         verdict_ok run signoff/salzburg_de_e4_eco.toml --only frozen --out build/check/frozen_e4_eco
     step "derivative ECO: the spare map in the integration notes is the map of both layouts" make e4-spare-map-check
