@@ -19,13 +19,14 @@ built = "build/e4/eco/pnr/salzburg_de.sources.toml"
 [frozen]
 start = "build/e4/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-# the grid's TopMetal1 and its vias from Metal5 carry no signal wire of
-# either layout; the ECO routes its nets on Metal2 and Metal3 alone, but the
-# nets that it routes again take their Metal4 and Metal5 wires with them
-# (the specification's section on the derivative's metal-only ECO), so the
-# masks from Via3 to Metal5 change
-layers = ["TopVia1", "TopMetal1"]
-reason = "the ECO revision is made on the derivative's final routed layout, whose base layers are already made: only the metal and via masks below Via3 may change"
+# the ECO routes its nets on Metal2 and Metal3 alone, and the derivative's
+# layout keeps every net that it routes again on those layers: the masks
+# from Via3 up, the grid's TopMetal1 and TopVia1 among them, stay as they
+# are; the Metal1 mask does too (the new Via1 pads lie on the cells' pins),
+# but this check counts each new Via1 as a change of Metal1, so Metal1 is
+# left to the layer-by-layer comparison of the two GDS files
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the ECO revision is made on the derivative's final routed layout, whose base layers are already made: the ECO may change Via1, Metal2, Via2 and Metal3 alone"
 
 # a change of the metal and via masks alone adds, removes, moves and resizes no cell
 [[goal]]
