@@ -104,12 +104,19 @@ derivative_eco_lane() {
         return
     fi
     needed "derivative ECO: damping from the spare cells on the routed database" make e4-eco-layout THREADS="$threads" || return
-    step "derivative ECO: the script stops on an island emptied of its multiplexers" make e4-eco-spares-fault
-    step "derivative ECO: scan shift through every chain, the used spare flops included" make e4-eco-scan-shift
-    step "derivative ECO: ports, pins, outline, clock tree, placement, base layers and unchanged masks frozen" \
-        verdict_ok run signoff/salzburg_de_e4_eco.toml --only frozen --out build/check/frozen_e4_eco
-    step "derivative ECO: the spare map in the integration notes is the map of both layouts" make e4-spare-map-check
-    step "derivative ECO: the spare map fails on broken islands" make e4-spare-map-fault
+    # the checks of the ECO layout read it and nothing else, so they run side by side
+    (step "derivative ECO: the script stops on an island emptied of its multiplexers" make e4-eco-spares-fault) \
+        > "$lanes/eco_fault.log" 2>&1 &
+    (step "derivative ECO: scan shift through every chain, the used spare flops included" make e4-eco-scan-shift) \
+        > "$lanes/eco_scan.log" 2>&1 &
+    (step "derivative ECO: ports, pins, outline, clock tree, placement, base layers and unchanged masks frozen" \
+        verdict_ok run signoff/salzburg_de_e4_eco.toml --only frozen --out build/check/frozen_e4_eco) \
+        > "$lanes/eco_frozen.log" 2>&1 &
+    (step "derivative ECO: the spare map in the integration notes is the map of both layouts" make e4-spare-map-check
+     step "derivative ECO: the spare map fails on broken islands" make e4-spare-map-fault) \
+        > "$lanes/eco_map.log" 2>&1 &
+    wait
+    cat "$lanes"/eco_fault.log "$lanes"/eco_scan.log "$lanes"/eco_frozen.log "$lanes"/eco_map.log
 }
 
 # the patched sources serve every lane, so they are made once ahead
