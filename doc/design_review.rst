@@ -222,3 +222,73 @@ fixes are in that section.
        ends below the floor among what changes.
      - ECO testbench: every result field is compared with the patched
        model
+
+Findings on the spare-cell plan
+-------------------------------
+
+The plan for the derivative's spare cells and its metal-only ECO revision
+(the specification's sections on the four-engine derivative and its ECO
+revision) was reviewed against the released derivative before the spares
+were laid out, by a reviewer with no part in it. The fixes are in those
+sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A used spare flop has no reset. The damping registers reset on the
+       core reset, and a spare flop with its reset pin tied would need a
+       new load on the reset tree, whose branches are full, so the ECO
+       would have to add a buffer.
+     - high
+     - Spare flops take their engine's reset branch, clock leaf and scan
+       enable in the derivative's layout, and only their data input is
+       tied.
+     - flow/spares.tcl; the sign-off's equiv and frozen checks of the ECO
+       revision (clock tree unchanged, resets proved); run record 15
+   * - S2
+     - Islands counted from the RTL patch alone, in one place, need not hold
+       the cells that the damping took once it was timed (20 MUX2, five
+       OR4, select buffers of drive 8 and 4, a drive-2 scan flop, gain and
+       phase readers beside their registers).
+     - high
+     - Each engine has three islands, beside its lag update, its gain
+       register and its CORDIC's last stage, holding twice the timed
+       mapping with flops and select buffers one size up.
+     - flow/spares.tcl, the spare map in the integration notes; spares
+       used and left in run record 15
+   * - S3
+     - The ECO script times at nominal capacitance, where the sign-off
+       scales it by 1.12 at slow and 0.88 at fast, and no cell can be
+       resized afterwards.
+     - high
+     - The derivative's flow and the ECO script extract with the sign-off's
+       extractor and rules and scale each corner's capacitance as the
+       sign-off does.
+     - run records 14 and 15 (the scripts' slack against the sign-off's at
+       slow and fast)
+   * - S4
+     - Antenna violations have no legal repair: a metal-only change can add
+       no diode.
+     - medium
+     - Each island holds unconnected antenna diodes, about one for each
+       spare input that may take a long wire. The ECO's finish stops with
+       an error where a net breaks the rule, so that a diode of the
+       nearest island is wired to it; no net of the damping did, so none
+       is connected.
+     - the ECO's antenna check (0 nets over the rule) and the sign-off's
+       antenna check of the ECO revision; run record 15
+   * - S5
+     - The continuous-integration run would pass its 30 minutes with the
+       derivative's layout, its ECO and the frozen check in series.
+     - medium
+     - The checks run in four lanes side by side (function, three-engine
+       layouts, derivative, derivative ECO), and the ECO routes only its
+       changed nets and their neighbours, with every other wire held.
+     - the wall time of `make check` from a clean clone, run record 16

@@ -184,8 +184,8 @@ Item                    Four-engine derivative
 `ID` register           0x5DE0_0104
 outline                 die 2275.20 x 1750.14 um (3,981,919 um2), core 10.08 um
                         and 11.34 um in from the die's edges
-cells                   142,400 routed, without filler (116,190 without buffers
-                        and ties)
+cells                   149,867 routed, without filler, 499 spare cells and 437
+                        tie cells of theirs among them
 pins                    the same pins on the same edges and layers; their
                         positions and order along the edges differ (the
                         derivative's pin order file): pass-through 614.5 to
@@ -193,19 +193,59 @@ pins                    the same pins on the same edges and layers; their
                         1216.8 um along the north edge, all south pins within
                         883.7 to 1391.5 um
 BIST                    `bist_select` 0 to 11, three SRAMs an engine
-scan chains             15 of 696 or 697 flops on `clk`, one of 94 on `pclk`
-                        (10,545 scan flops)
+scan chains             15 of 698 or 699 flops on `clk`, one of 94 on `pclk`
+                        (10,545 scan flops and 22 spare flops)
 supply                  15 VDD and 15 VSS TopMetal1 straps at the base's width
                         and pitch; feed points at 165 VDD and 180 VSS crossings
                         with the chip's TopMetal2 straps
-IR drop                 0.311% (VDD), 0.183% (VSS) at the workload, leaving 2.69%
-                        and 2.82% of the 3% limit to the chip
-power (typical)         96.92 mW at the workload
+IR drop                 0.216% (VDD), 0.196% (VSS) at the workload, leaving 2.78%
+                        and 2.80% of the 3% limit to the chip
+power (typical)         98.30 mW at the workload
 throughput              38.03 cycles per estimate in the workload, 152.1 cycles
                         per window and engine
-timing                  setup +0.096 ns, hold +0.097 ns at sign-off
+timing                  setup +0.132 ns, hold +0.069 ns at sign-off
 ======================  ========================================================
 
 The IR drop figure assumes, as for the base, TopMetal2 straps of the same
 width and pitch as the block's TopMetal1 straps and a feed point at every
 crossing of two straps of one net.
+
+
+Spare cells and the derivative's ECO revision
+---------------------------------------------
+
+The derivative's layout carries 499 spare cells in 15 islands (the
+specification's section on the derivative's spare cells): three an engine,
+beside its lag update, its gain register and its CORDIC's last stage, and
+one each beside the ingest, the result merge and the control registers.
+Every spare gate's inputs are tied low through a tie cell of its own and
+its outputs are open; each spare flop is on a clock leaf, a reset branch
+and the scan enable of its unit and is a link of a scan chain, with its
+data input tied. The lag islands' flops take the engine's gated clock and
+the units' flops the free-running `clk`. The map below gives each island's
+place and contents and, for the ECO revision, the spares that its layout
+uses; `make e4-spare-map` writes it from the two final DEFs and `make
+e4-spare-map-check` holds it to them.
+
+.. include:: spare_map.rst
+
+The ECO revision of the derivative (`salzburg_de_e4-eco`, `ID`
+0x5DE0_0204) is the lag-step damping made from 148 of these spares by a
+change of metal and vias alone: no cell is added, removed, moved or resized,
+and ports, pins, outline, clock tree, placement and grid are the
+derivative's. A layer-by-layer comparison of the two GDS files (`make
+e4-compare-masks`, run record 15) shows which masks the chip team remakes:
+
+=================  ============================================
+Masks              Status
+=================  ============================================
+Via1, Metal2,      changed (Metal2 3,349 um2 and Metal3 8,031 um2
+Via2, Metal3       of XOR area, Via1 23 um2, Via2 149 um2)
+every other layer  unchanged: the front-end layers, Metal1 (the new
+                   Via1 pads lie on the cells' pins), Via3, Metal4,
+                   Via4, Metal5, TopVia1 and TopMetal1
+=================  ============================================
+
+`make e4-views` and `make e4-eco-views` write the two revisions' views,
+and `make e4-compare-views` holds their pin order files and abstracts
+equal.

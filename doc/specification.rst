@@ -565,23 +565,45 @@ The grid is the base's: TopMetal1 straps 2.2 um wide at 151.2 um for each
 net, the first 2.0 um inside the core's west edge, and Metal5 straps over
 each SRAM. Its derivation holds for this outline because it rests on the
 current of one rail over one pitch, and the derivative draws about the same
-current per unit of core area as the base: 24.9 mW per mm2 of core at the
+current per unit of core area as the base: 25.2 mW per mm2 of core at the
 workload against 27.2 mW. The SRAMs are the
 base's, so every one is crossed by at least two straps of each net. The
-block keeps 1% of the 3% limit, and the routed derivative drops 0.311% on VDD and
-0.183% on VSS (sign-off of the final layout), leaving 2.69% and 2.82% to the
-chip.
+block keeps 1% of the 3% limit, and the routed derivative drops 0.216% on VDD and
+0.196% on VSS (sign-off of the final layout, run record 14), leaving 2.78% and
+2.80% to the chip.
 
 The clock tree's leaves drive at most seven registers, as in the base, so
-that each has room for an ECO flop. The 10,545 scan flops form 15 chains of
-696 or 697 flops on `clk` and one of 94 on `pclk`.
+that each has room for an ECO flop. The 10,545 scan flops of the logic and
+the 22 spare flops form 15 chains of 698 or 699 flops on `clk` and one of 94
+on `pclk`.
 
-The sign-off's slow corner takes the extraction rules' capacitance 1.12
-times over, and on this die's longer, weakly driven paths it read up to
-0.31 ns less slack than the route stage's nominal extraction. A sizing ECO
-on the routed database therefore times the slow corner with the capacitance
-so scaled and sizes up the cells of every path under 0.05 ns of slack;
-only the resized cells move and only their nets are routed again.
+The sign-off takes the extraction rules' capacitance 1.12 times over at the
+slow corner and 0.88 times at the fast one. At nominal capacitance the
+route stage of release 1.1 read up to 0.31 ns more setup slack than the
+sign-off on this die's longer, weakly driven paths, and a metal-only ECO
+could not resize a cell to make up for it, so the derivative's flow times
+each corner with the sign-off's capacitance from placement on. Placement,
+the clock tree and global routing estimate wires with the platform's
+resistance and capacitance per unit length, the capacitance scaled by each
+corner's factor. After detailed routing the layout is extracted with the
+sign-off's extractor (OpenROAD's, with the kit's rules), and each corner
+reads that extraction with its capacitance scaled in the same way. The
+route stage's last repair extracts with rules whose capacitance is 1.12
+times the kit's, the slow corner's. The three-engine revisions keep their
+released settings. For the rebuilt layout the route stage and the sign-off
+read (run record 14):
+
+==================  ===========  ==========
+Slack (ns)          route stage  sign-off
+==================  ===========  ==========
+setup, slow         +0.131       +0.13155
+hold, slow          +0.149       +0.14889
+setup, fast         +2.129       +2.1182
+hold, fast          +0.051       +0.068572
+==================  ===========  ==========
+
+Every difference is under 18 ps. The finish stage, which extracts the
+filled layout again, reads +0.063 ns of hold at the fast corner.
 
 The sign-off holds every register at a port within 0.5 ns of the registers'
 mean clock arrival. The pass-through's second stage has a clock gate of its
@@ -590,3 +612,130 @@ tree is built, the clock gate, or for an ungated register its leaf buffer,
 of every port register more than 0.3 ns after the mean is hung on the net of
 the ungated tree that brings its latest register nearest 0.15 ns after the
 mean, where that net has room under the fanout limit of 8.
+
+Spare cells of the derivative
+-----------------------------
+
+The derivative's base layers are made before the damping of the ECO
+revision is approved, and the damping must then follow as a change of the
+metal and via masks alone. Its layout therefore carries spare cells in
+islands where the damping's cells must sit. The islands are sized from what
+the damping took once it was timed in the three-engine ECO revision (run
+record 09): per engine 20 MUX2, five OR4, select buffers of drive 8 and 4,
+two scan flops of drive 2, and the readers of the gain and phase
+registers beside those registers. Each type is doubled, and the select
+buffers are taken one size up. The kit's largest scan flop with a reset has
+drive 2 (`sg13g2_sdfrbpq_2`), so the flops keep that size. Each island also
+holds inverters, buffers and delay cells for hold repair, and unconnected
+antenna diodes, about one for each spare input that may take a long wire,
+since a metal-only change can add no diode.
+
+=============  ===============================  =====================================================
+Island         Place                            Contents
+=============  ===============================  =====================================================
+`eN_lag`       around engine N's `step[19]`     40 mux2, 2 or4, 2 and2, 2 xor2, 2 nor2, 2 nand2,
+               register in its lag update       4 sdfrbpq_2, 2 buf_16, 4 buf_8; hold: 4 dlygate4sd3,
+                                                2 buf_2, 2 inv_2; 10 antenna diodes (78 cells)
+`eN_gain`      around the centre of engine N's  8 or4; hold: 2 dlygate4sd3, 2 buf_2, 2 inv_2;
+               `pass_gain` register             2 antenna diodes (16 cells)
+`eN_cordic`    beside bit 15 of the CORDIC's    2 and2; hold: 2 dlygate4sd3, buf_2, inv_2;
+               last stage (`pair[5]`)           2 antenna diodes (8 cells)
+`ingest`,      around the centre of the unit's  4 mux2, 2 each of nand2, nor2, and2, or2, xor2,
+`merge`        cells                            2 sdfrbpq_2, buf_8; hold: 2 dlygate4sd3, 2 buf_2,
+                                                2 inv_2; 2 antenna diodes (25 cells)
+`control`      beside `answer_data` bits 8      the same, and for a change of `ID` 4 nor4,
+               and 9 in the control registers   4 nor2, 2 and4, 2 and2, 2 nor2b, 2 a21o (41 cells)
+=============  ===============================  =====================================================
+
+That is 499 spare cells (62 of them antenna diodes) and 437 tie cells, one
+for each spare gate or flop: 8,155.7 um2 of spares and 3,171.6 um2 of ties.
+The outline is the derivative's fixed one. At the final layout the cells
+fill 65.82% of the core with the spares and 65.53% without them (62.73%
+and 62.44% at placement). The spare map in the integration notes lists each
+island's place and contents, written from the final DEF.
+
+**Ties and outputs.** Every input of a spare gate is tied low through that
+gate's own tie cell, and its outputs are left open. The islands are placed
+after the first global placement and legalized with the rest, and the
+gates, diodes and ties keep their size through every repair.
+
+**Flops.** A spare flop takes the clock, reset and scan enable nets of a
+register of its unit and is stitched into the scan chains by location with
+the other flops; only its data input is tied. It is free while the tree
+builder hangs it on a leaf and is held at its size before and after. A used
+spare flop therefore joins a clock leaf, a reset branch and a chain that
+already carry it, and neither the clock tree nor the reset tree changes. The
+lag islands' flops take the clock of `step[19]`, the engine's gated clock,
+on which the whole lag update runs: the damping's `last_sign` and
+`step_flip` are lag-update registers, so a spare flop there is clocked
+exactly as in the RTL, with the engine's reset branch. The flops of the
+`ingest`, `merge` and `control` islands take the free-running `clk` and the
+core reset of `sample_tready`, `res_clear` and `line_error_flag`, the clock
+and reset of those units; a register there that holds its value takes a
+spare multiplexer as its enable.
+
+**Checks.** The synthesis netlist has no spare cell. The register-by-register
+equivalence of the placed and synthesis netlists takes the unused spare
+flops out of a copy of the layout netlist, with their outputs held at 0
+(they are tied and reset to 0), and in the ECO layout names each used one
+after the register that it stands for. The four-state simulation runs the
+routed netlist as it is: each spare flop resets to 0 on its unit's reset
+and takes its tied data input, and every spare gate's inputs are tied, so
+no spare leaves an unknown. The scan shift goes through every chain with the
+spare flops in it.
+
+Metal-only ECO of the derivative
+--------------------------------
+
+The ECO revision of the derivative (`salzburg_de_e4-eco`) is the ECO
+revision's RTL with four engines. Its layout is made from the derivative's
+final routed layout by a script (flow/spare_eco.tcl) from spare cells alone:
+no cell is added, removed, moved or resized, filler included. For each
+engine it takes the damping's cells from the nearest island of their type:
+the four OR4 that read `GAIN` from the gain island, the AND2 that reads the
+phase's sign from the CORDIC island, and from the lag island the fifth OR4,
+the flip logic, the two flops, the select buffer of drive 16 with two of
+drive 8, and 19 multiplexers, each the nearest free one to its `step` bit.
+A multiplexer takes the subtraction's loads of its bit; where the bit's
+buffer tree also feeds the scan path (the bit's own flop can end a scan
+chain), only the branches that feed logic alone move, and the scan path
+keeps the bit.
+The `ID` change takes its eight cells from the control island. Where an
+island has no free spare of a type, the script stops with an error and
+writes no layout; it never adds a cell instead.
+
+A spare's outputs have never been routed, so wires of other nets may run
+over them. Before the patch, a script (flow/spare_access.py) lists the
+spare gates on whose output no Metal1-to-Metal2 via fits with the Metal2
+spacing to the wires that the ECO holds, and the patch leaves them out of
+its pool.
+
+The patch's nets are routed on Metal2 and Metal3 alone, with every other
+wire held: in a scratch copy of the patched layout every other routed net
+becomes special wiring, which the router keeps as it is. Signal nets wired
+on Metal3 and below within 1 um of a used spare are routed again with the
+changed nets, since they may cover one of its pins. The new wiring is then
+spliced into the patched layout, where every other net keeps its wiring
+exactly. The router lays every net of the patch out again, those that
+only gain a pin included. The derivative's layout therefore keeps every net
+that the patch touches on Metal2 and Metal3 from global routing on: the
+`step` bits and the buffer and inverter trees behind them, `step_valid`,
+the `step_pass` inputs, the `pass_gain` bits and
+bit 15 of the CORDIC's last stage of each engine, the control registers'
+`command_addr` bits 2 to 11, `state` and `answer_data` inputs, and the
+spares' tie nets and flop outputs. Routing them again then leaves the masks
+from Via3 up as they are.
+
+The derivative's flow leaves room for the damping: paths from the `step`
+registers must meet the period less 0.9 ns, about what the damping's flop,
+select buffers and multiplexer add ahead of them. This bound serves
+placement, the clock tree and global routing, and is taken off before the
+route stage's last repair, so that the repair works on the paths that fail
+the real constraints.
+
+The ECO script's layout is timed with the sign-off's extraction and
+capacitance at each corner, as the derivative's flow is, since no cell can
+be resized afterwards; its new paths must meet setup at the slow corner and
+hold at the slow and fast corners, with delay cells from the islands if
+needed. Run record 15 gives the spares used and left, the masks that change,
+the rerouted nets and the timing.

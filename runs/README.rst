@@ -34,17 +34,27 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 12 e4 scan enable trunk      signoff    -0.001    -0.001    +0.093     0         0    core 3,895,491
 12 e4 sizing ECO             signoff    +0.092    0         +0.093     0         0    core 3,895,491
 12 e4 port clocks, final     signoff    +0.096    0         +0.097     0         0    core 3,895,491
+14 e4 515 nets low           routed     +0.220    0         +0.062     0         0    core 3,895,491
+14 e4 638 nets low, bound    routed     -0.038    n/a       +0.015     0         0    core 3,895,491
+14 e4 638 nets low           routed     +0.121    0         +0.061     0         0    core 3,895,491
+14 e4 final, route stage     routed     +0.131    0         +0.051     0         0    core 3,895,491
+14 e4 final, sign-off        signoff    +0.132    0         +0.069     0         0    core 3,895,491
+15 e4 ECO, script            routed     +0.131    0         +0.063     n/a       0    core 3,895,491
+15 e4 ECO, sign-off          signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
-11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst (overflow
-in tracks over capacity).
+11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
+14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst (CI
+of the work toward release 1.2)
+(overflow in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
-signoff_timing_e4.txt for the derivative (record 12). Pictures of the last layout:
+signoff_timing_e4.txt for the derivative (record 14, which supersedes
+record 12's), signoff_report_e4_eco.txt for its ECO revision (record 15). Pictures of the last layout:
 layout.png (the base revision, `make picture`) and layout_e4.png (the
 derivative, `make e4-picture`).
 
@@ -60,5 +70,6 @@ Release  Commit    Release runs
                    11; the base's inputs are unchanged since its 1.0 run
 1.1      ce11cf5   base on d9f7af6 (31 passed), ECO revision on 5d5768b (32),
                    derivative on ce11cf5 (31), record 13; make signoff from a
-                   clean checkout of cf2719b
+                   clean checkout of cf2719b; its derivative layout is
+                   superseded by 1.2's
 =======  ========  ===========================================================

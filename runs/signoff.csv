@@ -37,17 +37,17 @@ salzburg_de-eco,wire_length_um,5.89465e+06
 salzburg_de_e4,bench_cycles,11856
 salzburg_de_e4,bench_cycles_per_estimate,38.03
 salzburg_de_e4,bench_engines,4
-salzburg_de_e4,cell_area_um2,1.88266e+06
+salzburg_de_e4,cell_area_um2,1.9661e+06
 salzburg_de_e4,core_area_um2,3.89549e+06
 salzburg_de_e4,cycles_per_estimate_per_engine,152.12
 salzburg_de_e4,die_area_um2,3.98192e+06
-salzburg_de_e4,excepted_endpoints,7676
+salzburg_de_e4,excepted_endpoints,7720
 salzburg_de_e4,exceptions,20
-salzburg_de_e4,hold_slack_ns,0.096749
+salzburg_de_e4,hold_slack_ns,0.068569
 salzburg_de_e4,max_delays_ns,66.25
 salzburg_de_e4,period_ns,6.25
-salzburg_de_e4,power_mw,96.9223
-salzburg_de_e4,setup_slack_ns,0.096127
+salzburg_de_e4,power_mw,98.2966
+salzburg_de_e4,setup_slack_ns,0.131546
 salzburg_de_e4,synth_cells,119141
-salzburg_de_e4,timed_endpoints,52107
-salzburg_de_e4,wire_length_um,7.70266e+06
+salzburg_de_e4,timed_endpoints,52195
+salzburg_de_e4,wire_length_um,7.81916e+06
