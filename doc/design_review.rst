@@ -250,8 +250,9 @@ sections.
      - Spare flops take their engine's reset branch, clock leaf and scan
        enable in the derivative's layout, and only their data input is
        tied.
-     - flow/spares.tcl; the sign-off's equiv and frozen checks of the ECO
-       revision (clock tree unchanged, resets proved); run record 15
+     - flow/spares.tcl; the sign-off's frozen check of the ECO revision
+       (clock tree unchanged) and the resets item of its equivalence check
+       (passed; its registers item is open); run record 15
    * - S2
      - Islands counted from the RTL patch alone, in one place, need not hold
        the cells that the damping took once it was timed (20 MUX2, five

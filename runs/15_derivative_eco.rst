@@ -138,6 +138,25 @@ The project's own proof in two steps (`make e4-eco-equivalence`): the
 patched RTL's synthesis netlist at four engines against the patched RTL is
 EQUIVALENT; the ECO layout's netlist, with its 14 unused spare flops taken
 out and its 8 used ones named after the registers they stand for, against
-that synthesis netlist, register by register: OWN_STEP2.
+that synthesis netlist, register by register: INCONCLUSIVE after its
+budget of 1,800 s, with 8 compare points undecided, all of them
+interpolator products (such as `g_engine[0].u_engine.u_interpolator.product_q2[31]`).
 
-WHOLE_RUN
+`signoff run signoff/salzburg_de_e4_eco.toml --record`, alone on the
+machine but for the own proof above (runs/signoff_report_e4_eco.txt)::
+
+   ERROR equiv        5 of 6 items passed, 2758 s
+           error registers: 521 of 10553 registers' next states are undecided: g_engine[0].u_engine.u_interpolator.product_i2[10], ...
+   SIGNOFF FAIL salzburg_de_e4-eco (not signed off): 30 passed; failed: equiv; not applicable: levels, faults, record
+
+Every other check passes, frozen and goals among them (`eco_cells_changed`
+= 0), and the run recorded its 18 figures in runs/signoff.csv. An earlier
+run of the same layout with CI beside it left the same 521 registers
+undecided, so the limit is not the machine's load. The undecided registers
+lie in logic that the ECO does not touch: the reference, a new synthesis
+of the patched RTL, builds the interpolators' multipliers differently from
+the derivative's netlist, which the ECO layout keeps, and neither proof
+matches them within its budget. The ECO revision is therefore not signed
+off; signoff/pending lists the item. What is still to be done is a
+reference that keeps the derivative's structure for the unchanged logic,
+or a proof in steps through the derivative's own netlist.

@@ -14,20 +14,17 @@ commit, ce11cf5.
 CI
 --
 
-`make check` on a clean clone of commit 8a0ec9e with an empty HOME, as CI
-runs it (`env -i PATH=... HOME=/tmp/emptyhome CI=true bash .ci/run`), with
-the whole sign-off of the derivative's ECO revision running beside it for
-most of the time: `checks: 45 passed, 1 failed` in 34 min 11 s of wall
-time. The one failure was the spare map check, since that commit did not
-yet hold doc/spare_map.rst; the map that the script writes from the clone's
-layouts equals the committed one. The clone's final DEFs equal the signed-off
-ones byte for byte (base 22de298a, derivative a1878098, derivative ECO
-755606c2). The derivative's layout took 23 min 29 s of it (about 10 min on
-an otherwise idle machine, run record 14), and its ECO lane 316 s for the
-ECO layout and then its four checks side by side. CI's time alone on the
-machine was not measured; the 30-minute budget of the derivative's issue
-is therefore not shown to hold, and CI's own limit of 180 minutes is far
-off.
+`make check` on a clean clone of commit 52e8289 with an empty HOME, as CI
+runs it (`env -i PATH=... HOME=/tmp/emptyhome CI=true bash .ci/run`):
+`checks: 46 passed, 0 failed` in 22 min 20 s of wall time. For its first
+12 minutes the end of the derivative ECO revision's whole sign-off and the
+project's own ECO proof ran beside it. The derivative's layout took 13 min
+22 s of it and the ECO layout 4 min 58 s, after which the ECO's four checks
+ran side by side. The clone's final DEFs equal the signed-off ones byte for
+byte (base 22de298a, derivative a1878098, derivative ECO 755606c2). An
+earlier clone, of commit 8a0ec9e and with a whole sign-off beside it all
+the way, took 34 min 11 s and failed only the spare map check, since that
+commit did not yet hold doc/spare_map.rst.
 
 Release runs and make signoff
 -----------------------------
@@ -35,4 +32,5 @@ Release runs and make signoff
 Not run yet: the release runs of the four configurations (`signoff run
 --release`, which `make signoff` now runs) and `make signoff` from a clean
 checkout. The derivative's whole sign-off with `--record` passes (run
-record 14), and the derivative ECO revision's is in run record 15.
+record 14); the derivative ECO revision's fails on its equivalence check
+(run record 15), which a release run would fail too.

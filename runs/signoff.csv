@@ -51,3 +51,21 @@ salzburg_de_e4,setup_slack_ns,0.131546
 salzburg_de_e4,synth_cells,119141
 salzburg_de_e4,timed_endpoints,52195
 salzburg_de_e4,wire_length_um,7.81916e+06
+salzburg_de_e4-eco,bench_cycles,11856
+salzburg_de_e4-eco,bench_cycles_per_estimate,38.03
+salzburg_de_e4-eco,bench_engines,4
+salzburg_de_e4-eco,cell_area_um2,1.9661e+06
+salzburg_de_e4-eco,core_area_um2,3.89549e+06
+salzburg_de_e4-eco,cycles_per_estimate_per_engine,152.12
+salzburg_de_e4-eco,die_area_um2,3.98192e+06
+salzburg_de_e4-eco,eco_cells_changed,0
+salzburg_de_e4-eco,excepted_endpoints,7720
+salzburg_de_e4-eco,exceptions,20
+salzburg_de_e4-eco,hold_slack_ns,0.068623
+salzburg_de_e4-eco,max_delays_ns,66.25
+salzburg_de_e4-eco,period_ns,6.25
+salzburg_de_e4-eco,power_mw,98.3999
+salzburg_de_e4-eco,setup_slack_ns,0.131546
+salzburg_de_e4-eco,synth_cells,119197
+salzburg_de_e4-eco,timed_endpoints,52211
+salzburg_de_e4-eco,wire_length_um,7.84493e+06
