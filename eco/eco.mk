@@ -25,6 +25,42 @@ eco-sources: $(ECO_SRC)/applied
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
+# the reference netlist of the ECO revision's proofs and sign-off: by
+# default the patched RTL's synthesis netlist; with ECO_PATCHED_REFERENCE
+# set, the frozen RTL's synthesis netlist with the changed registers' cones
+# taken from the patched RTL's (scripts/patch_netlist.py), so that the
+# unchanged logic keeps the structure of the netlist that the layout was
+# made from; it is rewritten only when its content changes
+ECO_PATCHED_REFERENCE ?=
+ECO_REFERENCE_DIR := $(ECO_DIR)/reference
+ECO_REFERENCE = $(if $(ECO_PATCHED_REFERENCE),$(ECO_REFERENCE_DIR)/$(TOP).v,$(ECO_SYNTH_DIR)/$(TOP).v)
+# the synthesis whose intermediate netlists guide the proof against the RTL:
+# the one that most of the reference comes from
+ECO_HINTS_DIR = $(if $(ECO_PATCHED_REFERENCE),$(SYNTH_DIR),$(ECO_SYNTH_DIR))
+.PHONY: eco-reference
+
+eco-reference: eco-synth $(if $(ECO_PATCHED_REFERENCE),synth)
+ifneq ($(ECO_PATCHED_REFERENCE),)
+	@mkdir -p $(ECO_REFERENCE_DIR)
+	python3 scripts/patch_netlist.py $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/$(TOP).v eco/changed_registers.txt \
+	    $(ECO_REFERENCE_DIR)/patched.v $(SLOW_LIB_FILES) > $(ECO_REFERENCE_DIR)/patch.log
+	@cat $(ECO_REFERENCE_DIR)/patch.log
+	@cmp -s $(ECO_REFERENCE_DIR)/patched.v $(ECO_REFERENCE) || cp $(ECO_REFERENCE_DIR)/patched.v $(ECO_REFERENCE)
+endif
+
+# the patch script must stop on a list that leaves out a register whose
+# cone a new register feeds (the lag update's subtraction)
+.PHONY: eco-reference-fault
+eco-reference-fault: eco-synth synth
+	@mkdir -p $(ECO_REFERENCE_DIR)/fault
+	@if python3 scripts/patch_netlist.py $(SYNTH_NETLIST) $(ECO_SYNTH_DIR)/$(TOP).v tests/cases/eco/changed_registers_short.txt \
+	    $(ECO_REFERENCE_DIR)/fault/patched.v $(SLOW_LIB_FILES) > $(ECO_REFERENCE_DIR)/fault/patch.log 2>&1; then \
+	    echo "patch_netlist passed a list without the lag update's subtraction"; exit 1; \
+	fi
+	@cat $(ECO_REFERENCE_DIR)/fault/patch.log
+	@grep -q "step_flip.*reaches .*u_lag_update.moved.*which is not in the list" $(ECO_REFERENCE_DIR)/fault/patch.log \
+	    || { echo "the missing register is not named"; exit 1; }
+
 # layout ECO on the base's final routed database
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_SCRIPT ?= flow/eco.tcl
@@ -85,25 +121,25 @@ $(ECO_PNR_DIR)/$(TOP).sources.toml: $(ECO_PNR_DIR)/6_final.def scripts/power_sou
 	python3 scripts/power_sources.py $< $(STRAP_PITCH) $@
 
 # the whole ECO revision: patched sources and their synthesis, then the layout
-eco: eco-synth eco-layout
+eco: eco-reference eco-layout
 
 # scan shift through every chain of the ECO netlist, the new flops included
 eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/6_final.v SCAN_DIR=$(ECO_DIR)/eco_scan_shift
 
 # the routed ECO netlist proved equal to the patched RTL in two steps: the
-# patched RTL's synthesis netlist against that RTL, then the routed ECO
+# reference netlist (eco-reference) against that RTL, then the routed ECO
 # netlist against that netlist, register by register; a direct proof of the
 # routed netlist against the RTL ran for over 37 minutes undecided
-eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied eco-synth
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v EQ_DIR=$(ECO_DIR)/eco_equivalence_synth \
-	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
-	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
+eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied eco-reference
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_REFERENCE) EQ_DIR=$(ECO_DIR)/eco_equivalence_synth \
+	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_HINTS_DIR)
+	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_REFERENCE) EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
 	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
 # the second step must refuse the routed ECO netlist with one gate changed
-eco-equivalence-fault: $(ECO_PNR_DIR)/6_final.v eco-synth
-	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_SYNTH_DIR)/$(TOP).v EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
+eco-equivalence-fault: $(ECO_PNR_DIR)/6_final.v eco-reference
+	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_REFERENCE) EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
 	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
 # hand-off views of the ECO revision, and both revisions' pins and abstract held equal

@@ -59,3 +59,10 @@ export ECO_FINISH_SCRIPT := flow/spare_finish.tcl
 # the proof of the ECO layout against the patched RTL's netlist takes the
 # unused spare flops out and names the used ones after their registers
 ECO_EQ_SPARES = EQ_SPARES=1 EQ_SPARE_REGISTERS=$(ECO_PNR_DIR)/spare_registers.txt
+
+# the ECO revision's reference netlist is the derivative's synthesis netlist
+# with the changed registers' cones taken from the patched RTL's (eco/eco.mk,
+# eco-reference): the patched RTL's own synthesis builds the unchanged
+# interpolator multipliers differently, and a proof of the ECO layout
+# against it left 521 registers undecided (run record 15)
+ECO_PATCHED_REFERENCE := 1

@@ -5,9 +5,11 @@ name = "salzburg_de_e4-eco"
 design = "e4/eco_design.json"
 patience = 3
 
-# the patched RTL's netlist at four engines is the reference of the equivalence proof
+# the reference of the equivalence proof: the derivative's synthesis netlist
+# with the changed registers' cones from the patched RTL's synthesis netlist
+# at four engines (make e4-eco-reference), proved equal to the patched RTL
 [files]
-synth = "build/e4/eco/synth/salzburg_de.v"
+synth = "build/e4/eco/reference/salzburg_de.v"
 def = "build/e4/eco/pnr/6_final.def"
 gds = "build/e4/eco/pnr/6_final.gds"
 
