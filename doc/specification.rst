@@ -739,3 +739,21 @@ be resized afterwards; its new paths must meet setup at the slow corner and
 hold at the slow and fast corners, with delay cells from the islands if
 needed. Run record 15 gives the spares used and left, the masks that change,
 the rerouted nets and the timing.
+
+The reference netlist of the derivative ECO revision's equivalence proofs
+and sign-off is the derivative's own synthesis netlist with the changed
+registers' fan-in cones taken from a synthesis of the patched RTL
+(scripts/patch_netlist.py, `make e4-eco-reference`): the two new registers
+of each engine, the lag update's `moved` registers and `answer_data` bits 8
+and 9 (eco/changed_registers.txt). A cone ends at registers, clock gates,
+SRAMs and ports, where it joins the derivative's nets; gates that the
+derivative's netlist already has with the same inputs are shared, and its
+gates that drive nothing afterwards are swept. The unchanged logic thus
+keeps the structure that the layout was made from: a new synthesis of the
+whole patched RTL builds the interpolators' multipliers differently, and a
+proof of the layout against it stays undecided on those registers. The
+script stops where a new register feeds a register that is not in the
+list. That the reference equals the patched RTL is shown by the project's
+own proof (`make e4-eco-equivalence`, first step), and the layout's
+equality with the reference by the sign-off's equiv check and the proof's
+second step.

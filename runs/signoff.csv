@@ -66,6 +66,6 @@ salzburg_de_e4-eco,max_delays_ns,66.25
 salzburg_de_e4-eco,period_ns,6.25
 salzburg_de_e4-eco,power_mw,98.3999
 salzburg_de_e4-eco,setup_slack_ns,0.131546
-salzburg_de_e4-eco,synth_cells,119197
+salzburg_de_e4-eco,synth_cells,119279
 salzburg_de_e4-eco,timed_endpoints,52211
 salzburg_de_e4-eco,wire_length_um,7.84493e+06
