@@ -251,8 +251,8 @@ sections.
        enable in the derivative's layout, and only their data input is
        tied.
      - flow/spares.tcl; the sign-off's frozen check of the ECO revision
-       (clock tree unchanged) and the resets item of its equivalence check
-       (passed; its registers item is open); run record 15
+       (clock tree unchanged) and the resets and registers items of its
+       equivalence check; run records 15 and 16
    * - S2
      - Islands counted from the RTL patch alone, in one place, need not hold
        the cells that the damping took once it was timed (20 MUX2, five

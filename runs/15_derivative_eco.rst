@@ -160,3 +160,8 @@ matches them within its budget. The ECO revision is therefore not signed
 off; signoff/pending lists the item. What is still to be done is a
 reference that keeps the derivative's structure for the unchanged logic,
 or a proof in steps through the derivative's own netlist.
+
+Since then (run record 16), the reference is the derivative's synthesis
+netlist with the changed registers' cones from the patched RTL's
+(scripts/patch_netlist.py), the same layout passes the whole sign-off
+(`SIGNOFF PASS salzburg_de_e4-eco: 31 passed`) and the pending row is gone.

@@ -41,20 +41,20 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 14 e4 final, sign-off        signoff    +0.132    0         +0.069     0         0    core 3,895,491
 15 e4 ECO, script            routed     +0.131    0         +0.063     n/a       0    core 3,895,491
 15 e4 ECO, sign-off          signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
+16 e4 ECO, new reference     signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
 11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
-14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst (CI
-of the work toward release 1.2)
+14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst
 (overflow in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
 signoff_timing_e4.txt for the derivative (record 14, which supersedes
-record 12's), signoff_report_e4_eco.txt for its ECO revision (record 15). Pictures of the last layout:
+record 12's), signoff_report_e4_eco.txt for its ECO revision (record 16, which supersedes record 15's). Pictures of the last layout:
 layout.png (the base revision, `make picture`) and layout_e4.png (the
 derivative, `make e4-picture`).
 
@@ -72,4 +72,8 @@ Release  Commit    Release runs
                    derivative on ce11cf5 (31), record 13; make signoff from a
                    clean checkout of cf2719b; its derivative layout is
                    superseded by 1.2's
+1.2      rec. 16   base, ECO revision, derivative and derivative ECO revision,
+                   all on ebe080f (31, 32, 31, 32 passed), from `make signoff`
+                   on a clean checkout, record 16; the release is the commit
+                   that adds record 16
 =======  ========  ===========================================================
