@@ -32,23 +32,7 @@ gatesyn ref --top "$top" -G ENGINES="$engines" "${library_options[@]}" --remove-
     --threads "$threads" -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@"
 
 # the netlist loses the same port
-python3 - "$netlist" "$top" > "$work/in/net.v" <<'EOF'
-import re
-import sys
-
-text = open(sys.argv[1]).read()
-top = sys.argv[2]
-header = re.search(r"module\s+\\?" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
-ports = [port.strip() for port in header.group(1).split(",")]
-if "scan_out" not in ports:
-    sys.exit("scan_out is not a port of " + top)
-ports.remove("scan_out")
-text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
-text, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
-if count != 1:
-    sys.exit("no single declaration of the output scan_out")
-sys.stdout.write(text)
-EOF
+python3 scripts/drop_scan_out.py "$netlist" "$top" > "$work/in/net.v"
 
 hints=
 if [ -d "$stages" ]; then

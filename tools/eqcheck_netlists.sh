@@ -23,23 +23,7 @@ mkdir -p "$work/in"
 
 # both netlists lose the scan outputs, which stitching rewires
 for side in golden candidate; do
-    python3 - "${!side}" "$top" > "$work/in/$side.v" <<'PYTHON'
-import re
-import sys
-
-text = open(sys.argv[1]).read()
-top = sys.argv[2]
-header = re.search(r"module\s+\\?" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
-ports = [port.strip() for port in header.group(1).split(",")]
-if "scan_out" not in ports:
-    sys.exit("scan_out is not a port of " + top)
-ports.remove("scan_out")
-text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
-text, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
-if count != 1:
-    sys.exit("no single declaration of the output scan_out")
-sys.stdout.write(text)
-PYTHON
+    python3 scripts/drop_scan_out.py "${!side}" "$top" > "$work/in/$side.v"
 done
 
 # register by register: the layout after placement renames no register

@@ -33,7 +33,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(BUILD)/eqcheck
 EQ_STAMP := $(notdir $(EQ_DIR))
 
-$(eval $(call content_stamp,$(EQ_STAMP),$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck.sh,$(TOP) ENGINES=$(ENGINES) $(shell eqcheck --version)))
+$(eval $(call content_stamp,$(EQ_STAMP),$(RTL_FILES) $(EQ_NETLIST) tools/eqcheck.sh scripts/drop_scan_out.py,$(TOP) ENGINES=$(ENGINES) $(shell eqcheck --version)))
 
 $(call stamp,$(EQ_STAMP)): $(EQ_NETLIST)
 
@@ -46,6 +46,52 @@ $(EQ_DIR)/equivalent: $(call stamp,$(EQ_STAMP))
 	@touch $@
 
 equivalence: $(EQ_DIR)/equivalent
+
+# equivalence of a netlist with the rtl in two proofs, cut at the registers
+# that EQ_SPLIT_REGISTERS names and at the registers that feed them
+# (scripts/split_proof.py); EQ_SPLIT_RECORDS are the register records that
+# give each flip-flop's polarity
+EQ_SPLIT_DIR ?= $(BUILD)/equivalence_split
+EQ_SPLIT_REGISTERS ?=
+EQ_SPLIT_RECORDS ?=
+EQ_SPLIT_PARTS ?= unchanged changed
+EQ_SPLIT_STAMP := $(notdir $(EQ_SPLIT_DIR))
+EQ_SPLIT = bash tools/eqcheck_split.sh $(1) $(TOP) $(ENGINES) $(THREADS) $(EQ_SPLIT_REGISTERS) "$(EQ_SPLIT_RECORDS)" "$(2)" $(3) $(RTL_FILES)
+
+$(eval $(call content_stamp,$(EQ_SPLIT_STAMP),$(RTL_FILES) $(EQ_NETLIST) $(EQ_SPLIT_REGISTERS) $(EQ_SPLIT_RECORDS) tools/eqcheck_split.sh scripts/split_proof.py scripts/patch_netlist.py scripts/drop_scan_out.py,$(TOP) ENGINES=$(ENGINES) $(EQ_SPLIT_PARTS) $(shell eqcheck --version)))
+
+$(call stamp,$(EQ_SPLIT_STAMP)): $(EQ_NETLIST)
+
+$(EQ_SPLIT_DIR)/equivalent: $(call stamp,$(EQ_SPLIT_STAMP))
+	@mkdir -p $(EQ_SPLIT_DIR)
+	@rm -f $@
+	$(call EQ_SPLIT,$(EQ_NETLIST),$(EQ_SPLIT_PARTS),$(EQ_SPLIT_DIR)) \
+		> $(EQ_SPLIT_DIR)/run.log 2>&1 || { tail -n 20 $(EQ_SPLIT_DIR)/run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_SPLIT_DIR)/run.log
+	@touch $@
+
+equivalence-split: $(EQ_SPLIT_DIR)/equivalent
+
+# each part must refuse a netlist with one gate changed on its side of the
+# cut: the first copied gate of the changed cones, and a gate of the result
+# merge; the split itself must stop on a register list with an unknown name
+equivalence-split-fault: $(EQ_NETLIST)
+	@mkdir -p $(EQ_SPLIT_DIR)/fault
+	python3 tests/faults/changed_cone_gate.py $(EQ_NETLIST) $(EQ_SPLIT_DIR)/fault/changed.v
+	python3 tests/faults/changed_gate.py $(EQ_NETLIST) $(EQ_SPLIT_DIR)/fault/unchanged.v
+	@for part in changed unchanged; do \
+	    if $(call EQ_SPLIT,$(EQ_SPLIT_DIR)/fault/$$part.v,$$part,$(EQ_SPLIT_DIR)/fault/$$part) \
+	        > $(EQ_SPLIT_DIR)/fault/$$part.log 2>&1; then \
+	        echo "the $$part part passed a netlist with a changed gate"; exit 1; \
+	    fi; \
+	    grep -h "Verdict" $(EQ_SPLIT_DIR)/fault/$$part.log; \
+	    grep -q "$$part: .*Verdict: NOT-EQUIVALENT" $(EQ_SPLIT_DIR)/fault/$$part.log || { echo "no difference reported in the $$part part"; exit 1; }; \
+	done
+	@if $(MAKE) --no-print-directory equivalence-split EQ_SPLIT_DIR=$(EQ_SPLIT_DIR)/fault/list EQ_SPLIT_PARTS=changed \
+	    EQ_SPLIT_REGISTERS=tests/cases/eco/split_registers_unknown.txt > $(EQ_SPLIT_DIR)/fault/list.log 2>&1; then \
+	    echo "the split passed a register list with an unknown register"; exit 1; \
+	fi
+	@grep -h "split_proof: pattern .* matches no register" $(EQ_SPLIT_DIR)/fault/list/run.log
 
 # equivalence of the routed netlist with the placed one, register by register;
 # with the placed netlist's proof against the RTL it carries the routed
@@ -60,7 +106,7 @@ EQ_SPARES ?=
 EQ_SPARE_REGISTERS ?=
 EQ_CANDIDATE = $(if $(EQ_SPARES),$(EQ_LAYOUT_DIR)/stripped.v,$(EQ_ROUTED))
 
-$(EQ_LAYOUT_DIR)/equivalent: $(EQ_GOLDEN) $(EQ_ROUTED) tools/eqcheck_netlists.sh scripts/strip_spares.py
+$(EQ_LAYOUT_DIR)/equivalent: $(EQ_GOLDEN) $(EQ_ROUTED) tools/eqcheck_netlists.sh scripts/strip_spares.py scripts/drop_scan_out.py
 	@mkdir -p $(EQ_LAYOUT_DIR)
 	@rm -f $@
 	$(if $(EQ_SPARES),python3 scripts/strip_spares.py $(EQ_ROUTED) $(EQ_CANDIDATE) $(EQ_SPARE_REGISTERS))
