@@ -757,3 +757,37 @@ list. That the reference equals the patched RTL is shown by the project's
 own proof (`make e4-eco-equivalence`, first step), and the layout's
 equality with the reference by the sign-off's equiv check and the proof's
 second step.
+
+That first step is split into two proofs at registers (scripts/split_proof.py),
+since a single proof of the whole reference against the whole patched RTL
+decided in one run and stayed undecided in another (run record 17). The
+registers that the patch touches, the changed set, are named in
+eco/split_registers.txt: `moved`, `step_flip` and `last_sign` of each
+engine's lag update, and `answer_data`. Their support is every other
+register that their data, clock and clear inputs reach through logic in
+either design, 131 registers (692 bits) in the derivative. Both proofs
+compare the reference with the patched RTL in the same mode as the whole
+proof, with the registers free, and each register is paired across the cut
+by the names of its bits.
+
+======================  =================================  ==================================
+Proof                   Cut                                Compared
+======================  =================================  ==================================
+unchanged part          each changed register becomes an   every output of the block, every
+                        input port of both designs         SRAM pin and every support register
+changed part            each support register becomes an   every changed register; the
+                        input port of both designs         block's outputs are left off
+======================  =================================  ==================================
+
+The unchanged part shows that the block's outputs and the support registers
+agree for any sequence of values of the changed registers, and the changed
+part that the changed registers agree whenever the support registers and
+the inputs do. Every boundary of the cut is a register output, so neither
+part reads the other within a cycle, and by induction over the cycles both
+parts then see the same values in the whole design. Together they state
+what the whole proof states, for every register and output of the
+reference, and neither assumes any part equal. A flip-flop that the
+register record lists as inverted (one that resets to 1, which the kit's
+flip-flops hold as the complement) reaches its port through an inverter.
+A register left out of the list keeps its own logic inside the unchanged
+part, which is then harder to prove but not less strict.

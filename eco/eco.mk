@@ -130,17 +130,32 @@ eco-scan-shift: $(ECO_PNR_DIR)/6_final.v
 # the routed ECO netlist proved equal to the patched RTL in two steps: the
 # reference netlist (eco-reference) against that RTL, then the routed ECO
 # netlist against that netlist, register by register; a direct proof of the
-# routed netlist against the RTL ran for over 37 minutes undecided
+# routed netlist against the RTL ran for over 37 minutes undecided. With
+# ECO_SPLIT_REGISTERS set, the first step is split at the registers that the
+# file names (equivalence-split), so that neither proof has to match the
+# patched cones and the unchanged logic at once
+ECO_SPLIT_REGISTERS ?=
+ECO_SPLIT = EQ_NETLIST=$(ECO_REFERENCE) EQ_SPLIT_DIR=$(ECO_DIR)/eco_equivalence_split RTL_FILES="$(ECO_RTL_FILES)" \
+    EQ_SPLIT_REGISTERS=$(ECO_SPLIT_REGISTERS) EQ_SPLIT_RECORDS="$(SYNTH_DIR)/registers.tsv $(ECO_SYNTH_DIR)/registers.tsv"
+
 eco-equivalence: $(ECO_PNR_DIR)/6_final.v $(ECO_SRC)/applied eco-reference
+ifneq ($(ECO_SPLIT_REGISTERS),)
+	$(MAKE) equivalence-split $(ECO_SPLIT)
+else
 	$(MAKE) equivalence EQ_NETLIST=$(ECO_REFERENCE) EQ_DIR=$(ECO_DIR)/eco_equivalence_synth \
 	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_HINTS_DIR)
+endif
 	$(MAKE) equivalence-layout EQ_GOLDEN=$(ECO_REFERENCE) EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
 	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
 
-# the second step must refuse the routed ECO netlist with one gate changed
+# the second step must refuse the routed ECO netlist with one gate changed,
+# and each part of a split first step a reference with one gate changed
 eco-equivalence-fault: $(ECO_PNR_DIR)/6_final.v eco-reference
 	$(MAKE) equivalence-layout-fault EQ_GOLDEN=$(ECO_REFERENCE) EQ_ROUTED=$(ECO_PNR_DIR)/6_final.v $(ECO_EQ_SPARES) \
 	    EQ_LAYOUT_DIR=$(ECO_DIR)/eco_equivalence_layout
+ifneq ($(ECO_SPLIT_REGISTERS),)
+	$(MAKE) equivalence-split-fault $(ECO_SPLIT)
+endif
 
 # hand-off views of the ECO revision, and both revisions' pins and abstract held equal
 ECO_VIEWS_DIR := $(ECO_PNR_DIR)/views

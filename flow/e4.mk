@@ -66,3 +66,8 @@ ECO_EQ_SPARES = EQ_SPARES=1 EQ_SPARE_REGISTERS=$(ECO_PNR_DIR)/spare_registers.tx
 # interpolator multipliers differently, and a proof of the ECO layout
 # against it left 521 registers undecided (run record 15)
 ECO_PATCHED_REFERENCE := 1
+
+# the proof of that reference against the patched RTL is split at the lag
+# update's changed registers and the answer register (eco/split_registers.txt);
+# whole, its search decided in one run and not in the next (run record 17)
+ECO_SPLIT_REGISTERS := eco/split_registers.txt
