@@ -48,8 +48,8 @@ Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 04_tree_and_route_trial.rst, 05_fenced_floorplan.rst, 06_routed.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
 11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
-14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst
-(overflow in tracks over capacity).
+14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst,
+17_release_1_2_1.rst (overflow in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
@@ -76,4 +76,9 @@ Release  Commit    Release runs
                    all on ebe080f (31, 32, 31, 32 passed), from `make signoff`
                    on a clean checkout, record 16; the release is the commit
                    that adds record 16
+1.2.1    rec. 17   base, ECO revision, derivative and derivative ECO revision,
+                   all on 4c1a61a (31, 32, 31, 32 passed), from `make signoff`
+                   on a clean checkout, record 17; the derivative ECO
+                   revision's proof against its RTL split at registers; the
+                   release is the commit that adds record 17
 =======  ========  ===========================================================
