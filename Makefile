@@ -55,7 +55,7 @@ signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco
 	$(MAKE) e4-design-check e4-design-check-fault e4-eco-design-check e4-eco-design-check-fault
 	$(MAKE) e4-eco-spares-fault e4-eco-reference-fault e4-eco-equivalence e4-eco-equivalence-fault e4-eco-scan-shift \
 	    e4-compare-views e4-compare-views-fault
-	$(MAKE) e4-spare-map-check spare-map-fault e4-compare-masks compare-masks-fault
+	$(MAKE) e4-spare-map-check spare-map-fault e4-spare-reach-check spare-reach-fault e4-compare-masks compare-masks-fault
 
 clean:
 	rm -rf $(BUILD)/*

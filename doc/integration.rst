@@ -246,6 +246,19 @@ every other layer  unchanged: the front-end layers, Metal1 (the new
                    Via4, Metal5, TopVia1 and TopMetal1
 =================  ============================================
 
+The islands are sized and placed for the damping and for changes in the
+ingest, the result merge and the control registers. An ECO in another unit
+must reach a spare across the die, which costs wire delay and routing on
+the masks that change. The table below gives, for the units with no island
+of their own, the distance from their cells to the nearest spare of each
+type in the derivative's final layout; `make e4-spare-reach` writes it and
+`make e4-spare-reach-check` holds it to the layout. An interpolator cell is
+up to 1.4 mm from the nearest spare flop and 1.1 mm from the nearest spare
+gate, so an ECO there would need the islands' buffers to cross that
+distance, or a change of the base layers.
+
+.. include:: spare_reach.rst
+
 `make e4-views` and `make e4-eco-views` write the two revisions' views,
 and `make e4-compare-views` holds their pin order files and abstracts
 equal.

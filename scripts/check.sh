@@ -113,7 +113,9 @@ derivative_eco_lane() {
         verdict_ok run signoff/salzburg_de_e4_eco.toml --only frozen --out build/check/frozen_e4_eco) \
         > "$lanes/eco_frozen.log" 2>&1 &
     (step "derivative ECO: the spare map in the integration notes is the map of both layouts" make e4-spare-map-check
-     step "derivative ECO: the spare map fails on broken islands" make e4-spare-map-fault) \
+     step "derivative ECO: the spare map fails on broken islands" make e4-spare-map-fault
+     step "derivative: the spare reach table in the integration notes is the layout's" make e4-spare-reach-check
+     step "derivative: the spare reach table fails on a layout without spares" make spare-reach-fault) \
         > "$lanes/eco_map.log" 2>&1 &
     wait
     cat "$lanes"/eco_fault.log "$lanes"/eco_scan.log "$lanes"/eco_frozen.log "$lanes"/eco_map.log

@@ -1,4 +1,4 @@
-.PHONY: spare-map spare-map-check spare-map-fault compare-masks compare-masks-fault
+.PHONY: spare-map spare-map-check spare-map-fault spare-reach spare-reach-check spare-reach-fault compare-masks compare-masks-fault
 
 # spare cells of the derivative's layout by island, and with its ECO layout
 # the spares that the ECO uses; 'make e4-spare-map' writes the map that the
@@ -34,6 +34,26 @@ spare-map-fault:
 	    grep "^SPARE MAP FAIL" $(SPARE_WORK)/fault.log; \
 	    grep -qF -- "$$expected" $(SPARE_WORK)/fault.log || { echo "$$case: \"$$expected\" is not reported"; exit 1; }; \
 	done
+
+# distance from the units that have no island to the nearest spare of each
+# type, a limit of the spares for an ECO that the plan did not foresee
+SPARE_REACH_OUT ?= doc/spare_reach.rst
+SPARE_REACH = python3 scripts/spare_reach.py --lef $(SC_LEF)
+
+spare-reach:
+	$(SPARE_REACH) --out $(SPARE_REACH_OUT) $(SPARE_DEF)
+
+spare-reach-check:
+	@mkdir -p $(SPARE_WORK)
+	$(SPARE_REACH) --out $(SPARE_WORK)/spare_reach.rst $(SPARE_DEF)
+	@diff -u $(SPARE_REACH_OUT) $(SPARE_WORK)/spare_reach.rst || { echo "$(SPARE_REACH_OUT) is not the table of $(SPARE_DEF)"; exit 1; }
+
+spare-reach-fault:
+	@mkdir -p $(SPARE_WORK)
+	@if $(SPARE_REACH) --out $(SPARE_WORK)/reach_fault.rst $(SPARE_CASES)/no_spares.def > $(SPARE_WORK)/reach_fault.log; then \
+	    echo "spare_reach passed a layout without spares"; exit 1; \
+	fi
+	@grep "^SPARE REACH FAIL" $(SPARE_WORK)/reach_fault.log
 
 # mask layers of two layouts, by default the base and the ECO revision
 MASK_A ?= $(PNR_DIR)/6_final.gds
