@@ -56,6 +56,7 @@ signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco
 	$(MAKE) e4-eco-spares-fault e4-eco-reference-fault e4-eco-equivalence e4-eco-equivalence-fault e4-eco-scan-shift \
 	    e4-compare-views e4-compare-views-fault
 	$(MAKE) e4-spare-map-check spare-map-fault e4-spare-reach-check spare-reach-fault e4-compare-masks compare-masks-fault
+	$(MAKE) fill density e4-fill e4-density density-fault
 
 clean:
 	rm -rf $(BUILD)/*

@@ -293,3 +293,78 @@ sections.
        layouts, derivative, derivative ECO), and the ECO routes only its
        changed nets and their neighbours, with every other wire held.
      - the wall time of `make check` from a clean clone, run record 16
+
+Findings on the fill plan
+-------------------------
+
+The plan for filling the four layouts, timing them with their fill and
+running the kit's whole deck was reviewed before the fill stage was
+written, by a reviewer with no part in it. Rows F1 to F5 give its
+findings. The fill stage of run record 18 is a first step, and every row
+that it does not yet cover is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - TopMetal2 density cannot pass at block level: the kit's density
+       deck holds TM2.c (a global TopMetal2 density of at least 25%), the
+       block draws no TopMetal2, and the kit allows no waiver, so a run
+       with the density rules fails and a release run cannot hold it.
+     - high
+     - The density rules run in configurations of their own, outside the
+       release runs, with TM2.c as their one pending row; the integration
+       notes state what TopMetal2 must bring over the block.
+     - open; the density script and the kit's density deck give TM2.c
+       0.00% on both filled layouts (run record 18)
+   * - F2
+     - The kit's extra rules do not fit `make signoff`: the main rules
+       alone took up to 44 minutes on the unfilled derivative, the extra
+       rules about three times as long, and two whole runs side by side
+       already had to be kept apart for memory.
+     - high
+     - The extra rules run once on each final filled GDS in a target of
+       their own, at most two at a time, with a checksum of the GDS that
+       repeats; `make signoff` holds the checksum equal.
+     - open; the filled GDS is written without time stamps and rebuilt
+       byte for byte (run record 18); the extra rules have not been run
+   * - F3
+     - Fill that the timing never sees: the sign-off extracts the
+       database, so fill in the GDS alone is never timed, and the
+       metal-only ECO revision can resize nothing to recover the loss.
+     - high
+     - A trial finds whether the extraction reads fill in the database;
+       since it does not read the FILLS section, the fill is bounded as a
+       grounded net in a scratch copy and timed at slow and fast
+       (`make fill-timing`), and the fill-to-signal distance follows from
+       that bound.
+     - run record 18: the base misses setup by 0.074 ns at the rule's
+       0.42 um, so no distance is chosen yet (open)
+   * - F4
+     - Fill up to the die's edge: the chip's router may come within 0.21
+       to 0.24 um of the edge on Metal1 to Metal5 and 1.64 um on
+       TopMetal1, under the fill-to-drawn rules of 0.42 um and 3.0 um.
+     - medium
+     - The fill stays back from the edge by its fill-to-drawn spacing on
+       each layer (flow/fill.tcl); the integration notes are to state the
+       band and its density.
+     - the fill stage's regions (run record 18); the integration notes'
+       band is open
+   * - F5
+     - Fill inside the SRAMs, or a nofill marker over them: the SRAM views
+       carry no fill keep-out, and a GatPoly nofill marker over a bank
+       (416.64 um or 784.48 um wide) breaks GFil.i, which caps a nofill
+       area at 400 um.
+     - medium
+     - The fill stage cuts the SRAM outlines out of its region from the
+       front end to Metal4 and draws no marker; Metal5 and TopMetal1 are
+       filled over them. The stage stops on any fill below Metal5 that
+       touches an SRAM.
+     - the fill stage's own check and the sign-off's drc check of the
+       filled base (run record 18)

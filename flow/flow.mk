@@ -185,6 +185,54 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
+# metal and front-end fill of the final layout, a stage that the sign-off
+# does not judge yet (run record 18): the sign-off's extraction reads no
+# fill from the database, and at the rule's 0.42 um from signal wires the
+# base misses setup once fill is counted
+FILL_DIR := $(PNR_DIR)/fill
+export FILL_SIGNAL_SPACE ?= 0.42
+export FILL_PIN_REACH ?= 2.0
+DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: fill density density-fault
+
+$(FILL_DIR)/6_fill.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py
+	@mkdir -p $(FILL_DIR)
+	FILL_INPUT=$(PNR_DIR)/6_final.odb FILL_GDS=$(PNR_DIR)/6_final.gds FILL_DIR=$(FILL_DIR) $(PNR) flow/fill.tcl \
+	    > $(FILL_DIR)/fill.log 2>&1 || { rm -f $@; tail -20 $(FILL_DIR)/fill.log; exit 1; }
+	@grep -h "^fill:" $(FILL_DIR)/fill.log
+
+fill: $(FILL_DIR)/6_fill.gds
+
+# bound of fill's effect on timing: the fill as a grounded net in a scratch
+# copy of the filled database, extracted with the flow's rules and timed at
+# slow and fast with the sign-off's capacitance scaling; FILL_TIMING_NET=0
+# times the same database with its fill left in FILLS. OpenROAD runs it, as
+# it runs the flow's own extraction (flow/extract.tcl)
+FILL_TIMING_NET ?= 1
+.PHONY: fill-timing
+fill-timing: $(FILL_DIR)/6_fill.gds flow/fill_timing.tcl
+	@mkdir -p $(FILL_DIR)/timing_$(FILL_TIMING_NET)
+	TIMING_OUT=$(FILL_DIR)/timing_$(FILL_TIMING_NET) TIMING_DEF=$(FILL_DIR)/6_fill.def TIMING_FILL_NET=$(FILL_TIMING_NET) \
+	    TIMING_SDC=$(PNR_SDC) RCX_RULES=$(RCX_RULES) PNR_THREADS=4 $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/fill_timing.tcl \
+	    > $(FILL_DIR)/timing_$(FILL_TIMING_NET).log 2>&1 || { tail -20 $(FILL_DIR)/timing_$(FILL_TIMING_NET).log; exit 1; }
+	@grep -h "^worst slack" $(FILL_DIR)/timing_$(FILL_TIMING_NET).log
+
+# densities of the layout before and after fill against the kit's limits;
+# the table is written whatever a rule gives
+density: $(FILL_DIR)/6_fill.gds scripts/density.py
+	$(DENSITY_PYTHON) scripts/density.py $(PNR_DIR)/6_final.gds --top $(TOP) > $(FILL_DIR)/density_before.txt
+	$(DENSITY_PYTHON) scripts/density.py $(FILL_DIR)/6_fill.gds --top $(TOP) > $(FILL_DIR)/density_after.txt
+	@cat $(FILL_DIR)/density_after.txt
+
+# the density script must refuse a file that is no layout
+density-fault:
+	@mkdir -p $(FILL_DIR)
+	@echo "not a layout" > $(FILL_DIR)/not_a_layout.gds
+	@if $(DENSITY_PYTHON) scripts/density.py $(FILL_DIR)/not_a_layout.gds --top $(TOP) > $(FILL_DIR)/density_fault.log 2>&1; then \
+	    echo "density.py passed a file that is no layout"; exit 1; \
+	fi
+	@tail -1 $(FILL_DIR)/density_fault.log
+
 # layout pictures: units, banks and pin groups, signal routing left out
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS := $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))

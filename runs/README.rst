@@ -42,6 +42,8 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 15 e4 ECO, script            routed     +0.131    0         +0.063     n/a       0    core 3,895,491
 15 e4 ECO, sign-off          signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
 16 e4 ECO, new reference     signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
+18 base, fill as ground net  fill bound -0.074    n/a       +0.049     n/a       n/a  core 2,982,148
+18 e4, fill as ground net    fill bound +0.113    n/a       +0.057     n/a       n/a  core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
@@ -49,7 +51,7 @@ Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
 11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
 14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst,
-17_release_1_2_1.rst (overflow in tracks over capacity).
+17_release_1_2_1.rst, 18_fill_trial.rst (overflow in tracks over capacity).
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and

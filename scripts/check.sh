@@ -76,6 +76,8 @@ base_lane() {
     step "ECO: scan shift through every chain" make eco-scan-shift
     step "hand-off views of both revisions: pin order and abstract equal" make compare-views
     step "view comparison fails on a moved pin" make compare-views-fault
+    step "metal and front-end fill of the base layout" make fill
+    step "density report fails on a file that is no layout" make density-fault
 }
 
 derivative_lane() {

@@ -1,0 +1,62 @@
+set_thread_count $::env(PNR_THREADS)
+set out $::env(TIMING_OUT)
+file mkdir $out
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
+read_def $::env(TIMING_DEF)
+set block [ord::get_db_block]
+
+set fills [$block getFills]
+puts "fill shapes in the DEF: [llength $fills]"
+# fill as shapes of a grounded special net, which the extraction reads,
+# where it reads no fill of the FILLS section
+if {$::env(TIMING_FILL_NET)} {
+    set net [odb::dbNet_create $block fill_ground]
+    $net setSpecial
+    $net setSigType GROUND
+    set swire [odb::dbSWire_create $net ROUTED]
+    # the extractor crashes on special-net shapes of a masterslice layer, so
+    # GatPoly fill, which the rules give no capacitance, is left out
+    foreach fill $fills {
+        if {[[$fill getTechLayer] getType] ne "ROUTING"} {
+            continue
+        }
+        set rect [$fill getRect]
+        odb::dbSBox_create $swire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] FILLWIRE
+    }
+    foreach fill $fills { odb::dbFill_destroy $fill }
+    puts "fill moved to net fill_ground: [llength [$swire getWires]] shapes, fills left [llength [$block getFills]]"
+    if {[info exists ::env(TIMING_WRITE_DEF)]} { write_def $::env(TIMING_WRITE_DEF) }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+set t0 [clock seconds]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/raw.spef
+puts "extraction [expr {[clock seconds] - $t0}] s"
+
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $out/raw.spef > $out/$corner.spef
+    exec grep -q -x "\\*C_UNIT $scale PF" $out/$corner.spef
+    read_spef -corner $corner $out/$corner.spef
+}
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        set path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+        puts [format "worst slack %s %s %.4f" $corner $delay [get_property [lindex $path 0] slack]]
+    }
+}
+report_checks -path_delay max -corner slow -group_path_count 1 -fields {cap slew net} -digits 4 > $out/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 1 -fields {cap slew net} -digits 4 > $out/hold_fast.rpt
+if {[info exists ::env(TIMING_NETS)]} {
+    foreach name $::env(TIMING_NETS) {
+        report_net -corner slow -digits 5 $name
+    }
+}
