@@ -322,7 +322,8 @@ that it does not yet cover is marked open.
        release runs, with TM2.c as their one pending row; the integration
        notes state what TopMetal2 must bring over the block.
      - open; the density script and the kit's density deck give TM2.c
-       0.00% on both filled layouts (run record 18)
+       0.00% on both filled layouts, and every other rule passes on the
+       base (run record 18)
    * - F2
      - The kit's extra rules do not fit `make signoff`: the main rules
        alone took up to 44 minutes on the unfilled derivative, the extra
@@ -344,8 +345,11 @@ that it does not yet cover is marked open.
        grounded net in a scratch copy and timed at slow and fast
        (`make fill-timing`), and the fill-to-signal distance follows from
        that bound.
-     - run record 18: the base misses setup by 0.074 ns at the rule's
-       0.42 um, so no distance is chosen yet (open)
+     - run record 18: with fill 0.42 um from every shape the base misses
+       setup by 0.074 ns; with wider spaces on Metal3 to Metal5 near the
+       clock nets and 57 listed nets it keeps +0.011 ns in the sign-off's
+       slack check with the fill as a grounded net. Signing off the filled
+       database is open
    * - F4
      - Fill up to the die's edge: the chip's router may come within 0.21
        to 0.24 um of the edge on Metal1 to Metal5 and 1.64 um on

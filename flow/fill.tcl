@@ -222,6 +222,91 @@ puts "fill: Metal5 in [llength $boxes] boxes"
 # TM1Fil.c: 3.0 um from the supply straps, by the rules, and from the die's edge
 fill_boxes $out_dir/fill_rules/fill_top_metal.json [list [grow $die [ord::microns_to_dbu -3.0]]]
 
+# nets that the timing with fill needs kept further from it, the clock
+# tree's among them, so that fill moves no latency: fill within the wide
+# space of their wires on the same layer is taken out again, since the fill
+# command keeps one distance from every drawn shape
+set wide_nets_file [setting FILL_WIDE_NETS ""]
+set wide_clocks [setting FILL_WIDE_CLOCKS 1]
+if {$wide_nets_file ne "" || $wide_clocks} {
+    # layer and space (um) pairs
+    set wide_spaces [dict create]
+    foreach {layer space} [setting FILL_WIDE_SPACE {Metal3 1.0 Metal4 3.0 Metal5 3.0}] {
+        dict set wide_spaces $layer [ord::microns_to_dbu $space]
+    }
+    set bin [ord::microns_to_dbu 20.0]
+    set bins [dict create]
+    foreach fill [$block getFills] {
+        lassign [box_of [$fill getRect]] x1 y1 x2 y2
+        set layer [[$fill getTechLayer] getName]
+        for {set ix [expr {$x1 / $bin}]} {$ix <= $x2 / $bin} {incr ix} {
+            for {set iy [expr {$y1 / $bin}]} {$iy <= $y2 / $bin} {incr iy} {
+                dict lappend bins $layer,$ix,$iy $fill
+            }
+        }
+    }
+    set wide {}
+    if {$wide_nets_file ne ""} {
+        set file [open $wide_nets_file]
+        foreach line [split [read $file] \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match #* $name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                error "net $name of $wide_nets_file is not a routed net of the layout"
+            }
+            dict set wide $net 1
+        }
+        close $file
+    }
+    if {$wide_clocks} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+                dict set wide $net 1
+            }
+        }
+    }
+    set names [dict keys $wide]
+    set doomed [dict create]
+    set shape [odb::dbShape]
+    foreach net $names {
+        set itr [odb::dbWireShapeItr]
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {![dict exists $wide_spaces $layer]} {
+                continue
+            }
+            set box [grow [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] [dict get $wide_spaces $layer]]
+            lassign $box x1 y1 x2 y2
+            for {set ix [expr {$x1 / $bin}]} {$ix <= $x2 / $bin} {incr ix} {
+                for {set iy [expr {$y1 / $bin}]} {$iy <= $y2 / $bin} {incr iy} {
+                    if {![dict exists $bins $layer,$ix,$iy]} {
+                        continue
+                    }
+                    foreach fill [dict get $bins $layer,$ix,$iy] {
+                        if {[overlap $box [box_of [$fill getRect]]]} {
+                            dict set doomed $fill 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    foreach fill [dict keys $doomed] {
+        odb::dbFill_destroy $fill
+    }
+    puts "fill: [dict size $doomed] shapes taken out near [llength $names] nets ([setting FILL_WIDE_SPACE {Metal3 1.0 Metal4 3.0 Metal5 3.0}])"
+}
+
 # no fill under an SRAM below Metal5
 set crossing 0
 foreach fill [$block getFills] {
@@ -266,5 +351,5 @@ write_def $out_dir/6_fill.def
 # the fill is added to the top cell of the final layout as streamed, where
 # the sign-off takes it; the filler datatype is 22 on every layer
 set fill_layers {GatPoly 5/22 Metal1 8/22 Metal2 10/22 Metal3 30/22 Metal4 50/22 Metal5 67/22 TopMetal1 126/22}
-exec [setting PYTHON_EXE python3] scripts/fill_gds.py $input_gds $out_dir/6_fill.def $out_dir/6_fill.gds [$block getName] \
+exec [setting PYTHON_EXE python3] scripts/fill_gds.py $input_gds $out_dir/6_fill.def $out_dir/6_fill_metal.gds [$block getName] \
     {*}[lmap {layer number} $fill_layers {string cat $layer = $number}] >@stdout

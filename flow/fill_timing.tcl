@@ -60,3 +60,24 @@ if {[info exists ::env(TIMING_NETS)]} {
         report_net -corner slow -digits 5 $name
     }
 }
+
+# nets of the setup paths at slow whose slack falls under the margin
+if {[info exists ::env(TIMING_MARGIN)] && $::env(TIMING_MARGIN) ne ""} {
+    set nets {}
+    set paths [find_timing_paths -corner slow -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $::env(TIMING_MARGIN) -sort_by_slack]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                lappend nets [get_full_name $net]
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    set file [open $out/nets.txt w]
+    puts $file [join $nets \n]
+    close $file
+    puts "paths under the margin: [llength $paths], their nets: [llength $nets]"
+}

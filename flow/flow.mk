@@ -192,14 +192,26 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 FILL_DIR := $(PNR_DIR)/fill
 export FILL_SIGNAL_SPACE ?= 0.42
 export FILL_PIN_REACH ?= 2.0
+# nets whose fill keeps the wide space, from the setup paths that the bound
+# below finds under its margin (flow/fill_nets_*.txt, written by make fill-nets)
+export FILL_WIDE_NETS := $(wildcard flow/fill_nets_$(or $(VARIANT),base).txt)
+export FILL_WIDE_SPACE ?= Metal3 1.0 Metal4 3.0 Metal5 3.0
+export FILL_WIDE_CLOCKS ?= 1
 DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: fill density density-fault
 
-$(FILL_DIR)/6_fill.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py
+$(eval $(call content_stamp,fill,flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py scripts/fill_activ.py $(FILL_WIDE_NETS),$(FILL_SIGNAL_SPACE) $(FILL_PIN_REACH) $(FILL_WIDE_SPACE) $(FILL_WIDE_CLOCKS)))
+
+$(FILL_DIR)/6_fill.gds: $(call stamp,fill) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py scripts/fill_activ.py \
+    $(FILL_WIDE_NETS)
 	@mkdir -p $(FILL_DIR)
 	FILL_INPUT=$(PNR_DIR)/6_final.odb FILL_GDS=$(PNR_DIR)/6_final.gds FILL_DIR=$(FILL_DIR) $(PNR) flow/fill.tcl \
 	    > $(FILL_DIR)/fill.log 2>&1 || { rm -f $@; tail -20 $(FILL_DIR)/fill.log; exit 1; }
 	@grep -h "^fill:" $(FILL_DIR)/fill.log
+	$(DENSITY_PYTHON) scripts/fill_activ.py $(FILL_DIR)/6_fill_metal.gds $@ --def $(PNR_DIR)/6_final.def --top $(TOP) \
+	    $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) > $(FILL_DIR)/fill_activ.log 2>&1 \
+	    || { rm -f $@; tail -20 $(FILL_DIR)/fill_activ.log; exit 1; }
+	@tail -3 $(FILL_DIR)/fill_activ.log
 
 fill: $(FILL_DIR)/6_fill.gds
 
@@ -209,13 +221,30 @@ fill: $(FILL_DIR)/6_fill.gds
 # times the same database with its fill left in FILLS. OpenROAD runs it, as
 # it runs the flow's own extraction (flow/extract.tcl)
 FILL_TIMING_NET ?= 1
+# with a margin (ns), the nets of the setup paths under it are listed
+FILL_TIMING_MARGIN ?=
 .PHONY: fill-timing
 fill-timing: $(FILL_DIR)/6_fill.gds flow/fill_timing.tcl
 	@mkdir -p $(FILL_DIR)/timing_$(FILL_TIMING_NET)
 	TIMING_OUT=$(FILL_DIR)/timing_$(FILL_TIMING_NET) TIMING_DEF=$(FILL_DIR)/6_fill.def TIMING_FILL_NET=$(FILL_TIMING_NET) \
+	    TIMING_MARGIN=$(FILL_TIMING_MARGIN) \
 	    TIMING_SDC=$(PNR_SDC) RCX_RULES=$(RCX_RULES) PNR_THREADS=4 $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/fill_timing.tcl \
 	    > $(FILL_DIR)/timing_$(FILL_TIMING_NET).log 2>&1 || { tail -20 $(FILL_DIR)/timing_$(FILL_TIMING_NET).log; exit 1; }
 	@grep -h "^worst slack" $(FILL_DIR)/timing_$(FILL_TIMING_NET).log
+
+# the wide-space list grows by the nets of the setup paths that fall under
+# the margin with the present fill. The base's list is one pass from the
+# fill without wide spaces (make fill-nets FILL_WIDE_CLOCKS=0 FILL_WIDE_NETS=);
+# a second pass would take more Metal3 fill, which has 0.26% of density to
+# spare over M3.j (run record 18)
+FILL_NETS_FILE := flow/fill_nets_$(or $(VARIANT),base).txt
+.PHONY: fill-nets
+fill-nets:
+	$(MAKE) fill-timing FILL_TIMING_MARGIN=0.05
+	@{ echo "# written by make fill-nets: nets of setup paths under 0.05 ns at slow with fill counted"; \
+	    cat $(FILL_DIR)/timing_1/nets.txt $(FILL_WIDE_NETS) | grep -v '^#' | grep . | sort -u; } > $(FILL_DIR)/nets_union.txt
+	@if cmp -s $(FILL_DIR)/nets_union.txt $(FILL_NETS_FILE); then echo "fill-nets: $(FILL_NETS_FILE) holds every net under the margin"; \
+	else cp $(FILL_DIR)/nets_union.txt $(FILL_NETS_FILE); echo "fill-nets: $(FILL_NETS_FILE) now lists $$(wc -l < $(FILL_NETS_FILE)) nets"; fi
 
 # densities of the layout before and after fill against the kit's limits;
 # the table is written whatever a rule gives

@@ -42,8 +42,10 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 15 e4 ECO, script            routed     +0.131    0         +0.063     n/a       0    core 3,895,491
 15 e4 ECO, sign-off          signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
 16 e4 ECO, new reference     signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
-18 base, fill as ground net  fill bound -0.074    n/a       +0.049     n/a       n/a  core 2,982,148
-18 e4, fill as ground net    fill bound +0.113    n/a       +0.057     n/a       n/a  core 3,895,491
+18 base, fill as ground net  bound      -0.074    n/a       +0.049     n/a       n/a  core 2,982,148
+18 e4, fill as ground net    bound      +0.113    n/a       +0.057     n/a       n/a  core 3,895,491
+18 base, final fill, ground  signoff    +0.011    0         +0.077     n/a       n/a  core 2,982,148
+18 e4, final fill, ground    bound      +0.115    n/a       +0.059     n/a       n/a  core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
