@@ -185,10 +185,11 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(call stamp,pnr_gds)
 	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(TOP) -r flow/gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
-# metal and front-end fill of the final layout, a stage that the sign-off
-# does not judge yet (run record 18): the sign-off's extraction reads no
-# fill from the database, and at the rule's 0.42 um from signal wires the
-# base misses setup once fill is counted
+# metal and front-end fill of the final layout (run records 18 and 19): the
+# sign-off judges the filled GDS, but its extraction reads no fill from the
+# database, so make fill-timing bounds the fill's effect on timing; at the
+# rule's 0.42 um from every signal wire the base misses setup once fill is
+# counted
 FILL_DIR := $(PNR_DIR)/fill
 export FILL_SIGNAL_SPACE ?= 0.42
 export FILL_PIN_REACH ?= 2.0
@@ -223,35 +224,47 @@ fill: $(FILL_DIR)/6_fill.gds
 FILL_TIMING_NET ?= 1
 # with a margin (ns), the nets of the setup paths under it are listed
 FILL_TIMING_MARGIN ?=
-.PHONY: fill-timing
-fill-timing: $(FILL_DIR)/6_fill.gds flow/fill_timing.tcl
-	@mkdir -p $(FILL_DIR)/timing_$(FILL_TIMING_NET)
-	TIMING_OUT=$(FILL_DIR)/timing_$(FILL_TIMING_NET) TIMING_DEF=$(FILL_DIR)/6_fill.def TIMING_FILL_NET=$(FILL_TIMING_NET) \
+# the filled layout to bound: the base's or derivative's, or an ECO revision's
+FILL_TIMING_DIR ?= $(FILL_DIR)
+# the mode: func, or shift (scan shift at 25 MHz, constraints/shift.sdc)
+FILL_TIMING_MODE ?= func
+FILL_TIMING_OUT = $(FILL_TIMING_DIR)/timing_$(FILL_TIMING_MODE)_$(FILL_TIMING_NET)
+.PHONY: fill-timing fill-timing-modes
+fill-timing: $(FILL_TIMING_DIR)/6_fill.gds flow/fill_timing.tcl
+	@mkdir -p $(FILL_TIMING_OUT)
+	TIMING_OUT=$(FILL_TIMING_OUT) TIMING_DEF=$(FILL_TIMING_DIR)/6_fill.def TIMING_FILL_NET=$(FILL_TIMING_NET) \
 	    TIMING_MARGIN=$(FILL_TIMING_MARGIN) \
-	    TIMING_SDC=$(PNR_SDC) RCX_RULES=$(RCX_RULES) PNR_THREADS=4 $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/fill_timing.tcl \
-	    > $(FILL_DIR)/timing_$(FILL_TIMING_NET).log 2>&1 || { tail -20 $(FILL_DIR)/timing_$(FILL_TIMING_NET).log; exit 1; }
-	@grep -h "^worst slack" $(FILL_DIR)/timing_$(FILL_TIMING_NET).log
+	    TIMING_SDC=constraints/$(FILL_TIMING_MODE).sdc RCX_RULES=$(RCX_RULES) PNR_THREADS=4 $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/fill_timing.tcl \
+	    > $(FILL_TIMING_OUT).log 2>&1 || { tail -20 $(FILL_TIMING_OUT).log; exit 1; }
+	@grep -h "^worst slack" $(FILL_TIMING_OUT).log
+
+# both modes, one after the other
+fill-timing-modes:
+	$(MAKE) fill-timing FILL_TIMING_MODE=func
+	$(MAKE) fill-timing FILL_TIMING_MODE=shift
 
 # the wide-space list grows by the nets of the setup paths that fall under
 # the margin with the present fill. The base's list is one pass from the
 # fill without wide spaces (make fill-nets FILL_WIDE_CLOCKS=0 FILL_WIDE_NETS=);
-# a second pass would take more Metal3 fill, which has 0.26% of density to
-# spare over M3.j (run record 18)
+# a second pass would take more Metal3 fill, of which the derivative has
+# 0.37% of density to spare over M3.j (run record 19)
 FILL_NETS_FILE := flow/fill_nets_$(or $(VARIANT),base).txt
 .PHONY: fill-nets
 fill-nets:
 	$(MAKE) fill-timing FILL_TIMING_MARGIN=0.05
 	@{ echo "# written by make fill-nets: nets of setup paths under 0.05 ns at slow with fill counted"; \
-	    cat $(FILL_DIR)/timing_1/nets.txt $(FILL_WIDE_NETS) | grep -v '^#' | grep . | sort -u; } > $(FILL_DIR)/nets_union.txt
+	    cat $(FILL_DIR)/timing_func_1/nets.txt $(FILL_WIDE_NETS) | grep -v '^#' | grep . | sort -u; } > $(FILL_DIR)/nets_union.txt
 	@if cmp -s $(FILL_DIR)/nets_union.txt $(FILL_NETS_FILE); then echo "fill-nets: $(FILL_NETS_FILE) holds every net under the margin"; \
 	else cp $(FILL_DIR)/nets_union.txt $(FILL_NETS_FILE); echo "fill-nets: $(FILL_NETS_FILE) now lists $$(wc -l < $(FILL_NETS_FILE)) nets"; fi
 
 # densities of the layout before and after fill against the kit's limits;
 # the table is written whatever a rule gives
-density: $(FILL_DIR)/6_fill.gds scripts/density.py
-	$(DENSITY_PYTHON) scripts/density.py $(PNR_DIR)/6_final.gds --top $(TOP) > $(FILL_DIR)/density_before.txt
-	$(DENSITY_PYTHON) scripts/density.py $(FILL_DIR)/6_fill.gds --top $(TOP) > $(FILL_DIR)/density_after.txt
-	@cat $(FILL_DIR)/density_after.txt
+DENSITY_BEFORE ?= $(PNR_DIR)/6_final.gds
+DENSITY_DIR ?= $(FILL_DIR)
+density: $(DENSITY_DIR)/6_fill.gds scripts/density.py
+	$(DENSITY_PYTHON) scripts/density.py $(DENSITY_BEFORE) --top $(TOP) > $(DENSITY_DIR)/density_before.txt
+	$(DENSITY_PYTHON) scripts/density.py $(DENSITY_DIR)/6_fill.gds --top $(TOP) > $(DENSITY_DIR)/density_after.txt
+	@cat $(DENSITY_DIR)/density_after.txt
 
 # the density script must refuse a file that is no layout
 density-fault:
@@ -331,11 +344,12 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.s
 $(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW_SPEF)
 	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_slow.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_slow.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_SOURCE_DIR)/6_final.gds
+# the GDS view is the filled layout (the fill stage below, or flow/fill_eco.tcl)
+$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_SOURCE_DIR)/fill/6_fill.gds
 	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(VIEW_LOGS)/views_fast.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_fast.log; exit 1; }
 	cp $(VIEW_SOURCE_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).spef
-	cp $(VIEW_SOURCE_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEW_SOURCE_DIR)/fill/6_fill.gds $(VIEWS_DIR)/$(TOP).gds
 
 $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEW_SOURCE_DIR)/6_final.def scripts/pin_order.py
 	@mkdir -p $(VIEWS_DIR)

@@ -22,7 +22,13 @@ METAL = {
     "width": (1.0, 5.0),         # MFil.a1, MFil.a2
     "space": 0.42,               # MFil.b
     "space_to_drawn": 0.42,      # MFil.c
-    "shapes": [(5.0, 2.0), (5.0, 1.0), (3.0, 1.0), (2.0, 1.0), (1.0, 1.0)],
+    # every size from 5 x 5 down to 1 x 1 um, largest first, so that the gaps
+    # between wires of 1.84 to 5.84 um fill to the rule's spacing; with five
+    # sizes up to 5 x 2 the derivative's Metal2 and Metal3 stayed under M2.j
+    # and M3.j (run record 19)
+    "shapes": [(5.0, 5.0), (5.0, 4.0), (4.0, 4.0), (5.0, 3.0), (4.0, 3.0), (5.0, 2.0), (3.0, 3.0),
+               (4.0, 2.0), (5.0, 1.0), (3.0, 2.0), (4.0, 1.0), (2.0, 2.0), (3.0, 1.0), (2.0, 1.0),
+               (1.0, 1.0)],
 }
 TOP_METAL = {
     "width": (5.0, 10.0),        # TM1Fil.a, TM1Fil.a1
