@@ -180,5 +180,40 @@ compare-views-fault: views eco-views
 
 hand-off: compare-views compare-views-fault
 
+# fill of the ECO revision, made from the base layout's fill
+# (flow/fill_eco.tcl): the base's fill shapes stay where the ECO's wiring
+# leaves them their room, so that the masks that the wiring does not change
+# keep the base's fill, and the densities are checked again
+ECO_FILL_DIR := $(ECO_PNR_DIR)/fill
+.PHONY: eco-fill eco-density eco-fill-timing eco-compare-masks-fill
+$(eval $(call content_stamp,eco_fill,flow/fill_eco.tcl scripts/def_net_changes.py scripts/fill_gds.py scripts/fill_activ.py $(FILL_WIDE_NETS),$(FILL_SIGNAL_SPACE) $(FILL_WIDE_SPACE) $(FILL_WIDE_CLOCKS)))
+
+$(ECO_FILL_DIR)/6_fill.gds: $(call stamp,eco_fill) $(FILL_DIR)/6_fill.gds $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def \
+    $(ECO_PNR_DIR)/6_final.gds flow/fill_eco.tcl scripts/def_net_changes.py scripts/fill_gds.py scripts/fill_activ.py
+	@mkdir -p $(ECO_FILL_DIR)
+	python3 scripts/def_net_changes.py --nets $(ECO_FILL_DIR)/changed_nets.txt $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def \
+	    > $(ECO_FILL_DIR)/changed_nets.log
+	@head -1 $(ECO_FILL_DIR)/changed_nets.log
+	FILL_INPUT=$(ECO_PNR_DIR)/6_final.odb FILL_GDS=$(ECO_PNR_DIR)/6_final.gds FILL_FROM=$(FILL_DIR)/6_fill.def \
+	    FILL_CHANGED_NETS=$(ECO_FILL_DIR)/changed_nets.txt FILL_DIR=$(ECO_FILL_DIR) $(PNR) flow/fill_eco.tcl \
+	    > $(ECO_FILL_DIR)/fill.log 2>&1 || { rm -f $@; tail -20 $(ECO_FILL_DIR)/fill.log; exit 1; }
+	@grep -h "^fill:" $(ECO_FILL_DIR)/fill.log
+	$(DENSITY_PYTHON) scripts/fill_activ.py $(ECO_FILL_DIR)/6_fill_metal.gds $@ --def $(ECO_PNR_DIR)/6_final.def --top $(TOP) \
+	    $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) > $(ECO_FILL_DIR)/fill_activ.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_FILL_DIR)/fill_activ.log; exit 1; }
+	@tail -3 $(ECO_FILL_DIR)/fill_activ.log
+
+eco-fill: $(ECO_FILL_DIR)/6_fill.gds
+
+eco-density: $(ECO_FILL_DIR)/6_fill.gds
+	$(MAKE) density DENSITY_BEFORE=$(ECO_PNR_DIR)/6_final.gds DENSITY_DIR=$(ECO_FILL_DIR)
+
+eco-fill-timing: $(ECO_FILL_DIR)/6_fill.gds
+	$(MAKE) fill-timing-modes FILL_TIMING_DIR=$(ECO_FILL_DIR)
+
+# the masks that the ECO revision changes, fill included
+eco-compare-masks-fill: $(FILL_DIR)/6_fill.gds $(ECO_FILL_DIR)/6_fill.gds
+	$(MAKE) compare-masks MASK_A=$(FILL_DIR)/6_fill.gds MASK_B=$(ECO_FILL_DIR)/6_fill.gds MASK_OUT=$(ECO_FILL_DIR)/masks.rst
+
 # model, vectors and bench of the ECO revision
 -include eco/model.mk

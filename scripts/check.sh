@@ -76,8 +76,10 @@ base_lane() {
     step "ECO: scan shift through every chain" make eco-scan-shift
     step "hand-off views of both revisions: pin order and abstract equal" make compare-views
     step "view comparison fails on a moved pin" make compare-views-fault
-    step "metal and front-end fill of the base layout" make fill
+    needed "metal and front-end fill of the base layout" make fill || return
     step "density report fails on a file that is no layout" make density-fault
+    step "extra rules' record fails on a GDS of another md5" make extra-rules-check-fault
+    step "ECO: fill from the base layout's fill" make eco-fill
 }
 
 derivative_lane() {

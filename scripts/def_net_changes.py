@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""usage: def_net_changes.py BASE.def CHANGED.def [HELD_LAYER...]: the nets
-whose wiring differs between two layouts, the wire and vias added or taken
-away on each layer, and a failure when a held layer changed"""
+"""usage: def_net_changes.py [--nets FILE] BASE.def CHANGED.def [HELD_LAYER...]:
+the nets whose wiring differs between two layouts, the wire and vias added or
+taken away on each layer, and a failure when a held layer changed; --nets
+writes the names of those nets that CHANGED.def holds to FILE, one a line"""
 
 import re
 import sys
@@ -96,11 +97,18 @@ def wiring(text, units):
 
 
 def main():
-    if len(sys.argv) < 3:
+    arguments = sys.argv[1:]
+    names_file = None
+    if arguments[:1] == ["--nets"]:
+        if len(arguments) < 2:
+            raise SystemExit(__doc__)
+        names_file = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 2:
         raise SystemExit(__doc__)
-    base, units = nets(sys.argv[1])
-    changed, _ = nets(sys.argv[2])
-    held = set(sys.argv[3:])
+    base, units = nets(arguments[0])
+    changed, _ = nets(arguments[1])
+    held = set(arguments[2:])
     rerouted = []
     added = defaultdict(float)
     removed = defaultdict(float)
@@ -128,6 +136,10 @@ def main():
         for via in set(old_vias) | set(new_vias):
             via_change[via] += new_vias[via] - old_vias[via]
     print(f"nets with changed wiring: {len(rerouted)}")
+    if names_file is not None:
+        with open(names_file, "w") as handle:
+            # nets of the changed layout alone: a net that it lacks left only room
+            handle.write("".join(f"{name}\n" for name in rerouted if name in changed))
     for layer in sorted(set(added) | set(removed)):
         print(f"layer {layer}: {added[layer]:.1f} um added, {removed[layer]:.1f} um taken away")
     for via in sorted(via_change):
