@@ -37,13 +37,67 @@ check:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
+# the four layouts and their sign-off configurations: base, ECO revision,
+# four-engine derivative and its ECO revision
+LAYOUTS := $(TOP) $(TOP)_eco $(TOP)_e4 $(TOP)_e4_eco
+.PHONY: fills density-rules extra-rules extra-rules-check extra-rules-check-fault
+
+# the filled GDS of each layout, which its configurations judge
+fills: fill eco-fill e4-fill e4-eco-fill
+
+# the kit's density rules on each filled layout, with the main rules, in
+# configurations of their own (signoff/*_density.toml): TM2.c is their one
+# pending row, since TopMetal2 is the chip's
+DENSITY_RULES_OUT := $(BUILD)/density_rules
+SIGNOFF_CORES ?= 4
+density-rules: fills
+	@mkdir -p $(DENSITY_RULES_OUT)
+	$(MAKE) -j 2 $(foreach layout,$(LAYOUTS),density-rules-$(layout))
+
+density-rules-%:
+	signoff run signoff/$*_density.toml --only drc --out $(DENSITY_RULES_OUT)/$* -j $(SIGNOFF_CORES) \
+	    > $(DENSITY_RULES_OUT)/$*.log 2>&1 || { tail -20 $(DENSITY_RULES_OUT)/$*.log; exit 1; }
+	@tail -1 $(DENSITY_RULES_OUT)/$*.log
+
+# the kit's extra DRC rules, once on each final filled GDS
+# (signoff/*_extra.toml), two at a time for memory; each result goes into
+# runs/extra_rules.csv with the md5 of the GDS that it judged, and make
+# signoff holds every rebuilt GDS to that md5 (make extra-rules-check)
+EXTRA_RULES_OUT := $(BUILD)/extra_rules
+EXTRA_RULES_CSV := runs/extra_rules.csv
+extra-rules: fills
+	@mkdir -p $(EXTRA_RULES_OUT)
+	$(MAKE) -j 2 extra-rules-$(TOP) extra-rules-$(TOP)_e4
+	$(MAKE) -j 2 extra-rules-$(TOP)_eco extra-rules-$(TOP)_e4_eco
+
+extra-rules-%:
+	@mkdir -p $(EXTRA_RULES_OUT)
+	signoff run signoff/$*_extra.toml --only drc --out $(EXTRA_RULES_OUT)/$* -j $(SIGNOFF_CORES) \
+	    > $(EXTRA_RULES_OUT)/$*.log 2>&1 || true
+	@tail -3 $(EXTRA_RULES_OUT)/$*.log
+	flock $(EXTRA_RULES_CSV).lock python3 scripts/extra_rules.py record $(EXTRA_RULES_CSV) signoff/$*_extra.toml $(EXTRA_RULES_OUT)/$*
+
+extra-rules-check: fills
+	python3 scripts/extra_rules.py check $(EXTRA_RULES_CSV) $(foreach layout,$(LAYOUTS),signoff/$(layout)_extra.toml)
+
+# the check must refuse a GDS whose md5 is not the judged one
+extra-rules-check-fault: fill
+	@mkdir -p $(EXTRA_RULES_OUT)
+	@if python3 scripts/extra_rules.py check tests/cases/extra_rules/other_md5.csv signoff/$(TOP)_extra.toml \
+	    > $(EXTRA_RULES_OUT)/fault.log 2>&1; then echo "extra_rules.py passed a GDS of another md5"; exit 1; fi
+	@cat $(EXTRA_RULES_OUT)/fault.log
+	@grep -q "^EXTRA RULES FAIL signoff/$(TOP)_extra.toml: build/pnr/fill/6_fill.gds has md5 .*, the extra rules judged 00000000000000000000000000000000" \
+	    $(EXTRA_RULES_OUT)/fault.log || { echo "the md5 mismatch is not named"; exit 1; }
+
 # both revisions, the four-engine derivative and its ECO revision from the RTL
-# to GDS, the release run of each sign-off, then the project's own checks
-signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco
+# to the filled GDS, the release run of each sign-off, the density rules,
+# the extra rules' checksums, then the project's own checks
+signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco fills
 	signoff run signoff/$(TOP).toml --release
 	signoff run signoff/$(TOP)_eco.toml --release
 	signoff run signoff/$(TOP)_e4.toml --release
 	signoff run signoff/$(TOP)_e4_eco.toml --release
+	$(MAKE) density-rules extra-rules-check extra-rules-check-fault
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) equivalence-layout equivalence-layout-fault

@@ -64,8 +64,3 @@ from = ["preset_n"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
 reason = "APB reset: asserted asynchronously, released through reset_sync on pclk"
-
-# the kit's main DRC rules alone, as the release of a design of over 10,000
-# cells runs them; the extra rules would add over an hour at this size
-[decks]
-extra_rules = false

@@ -7,7 +7,15 @@ patience = 3
 [files]
 synth = "build/eco/synth/salzburg_de.v"
 def = "build/eco/pnr/6_final.def"
-gds = "build/eco/pnr/6_final.gds"
+# the final layout with its fill (flow/fill.tcl, flow/fill_eco.tcl)
+gds = "build/eco/pnr/fill/6_fill.gds"
+
+# the kit's main DRC rules alone, as the release of a design of over 10,000
+# cells runs them; the extra rules run once on each filled GDS in a
+# configuration of their own (signoff/*_extra.toml, make extra-rules), and
+# the density rules in another (signoff/*_density.toml, make density-rules)
+[decks]
+extra_rules = false
 
 [frozen]
 start = "build/pnr/6_final.def"
