@@ -50,9 +50,12 @@ fills: fill eco-fill e4-fill e4-eco-fill
 # pending row, since TopMetal2 is the chip's
 DENSITY_RULES_OUT := $(BUILD)/density_rules
 SIGNOFF_CORES ?= 4
+# runs side by side: 2 alone, 1 beside the release runs, which need about
+# 30 GB each
+DENSITY_JOBS ?= 2
 density-rules: fills
 	@mkdir -p $(DENSITY_RULES_OUT)
-	$(MAKE) -j 2 $(foreach layout,$(LAYOUTS),density-rules-$(layout))
+	$(MAKE) -j $(DENSITY_JOBS) $(foreach layout,$(LAYOUTS),density-rules-$(layout))
 
 density-rules-%:
 	signoff run signoff/$*_density.toml --only drc --out $(DENSITY_RULES_OUT)/$* -j $(SIGNOFF_CORES) \
@@ -89,15 +92,21 @@ extra-rules-check-fault: fill
 	@grep -q "^EXTRA RULES FAIL signoff/$(TOP)_extra.toml: build/pnr/fill/6_fill.gds has md5 .*, the extra rules judged 00000000000000000000000000000000" \
 	    $(EXTRA_RULES_OUT)/fault.log || { echo "the md5 mismatch is not named"; exit 1; }
 
+# the release runs one after another, with the density rules beside them one
+# at a time; RECORD=1 writes the release runs' figures to runs/signoff.csv
+.PHONY: release-runs
+release-runs:
+	$(foreach layout,$(LAYOUTS),signoff run signoff/$(layout).toml --release $(if $(RECORD),--record) &&) true
+
+# SIGNOFF_JOBS=1 runs them one after another, for a machine that has other
+# runs on it
+SIGNOFF_JOBS ?= 2
 # both revisions, the four-engine derivative and its ECO revision from the RTL
-# to the filled GDS, the release run of each sign-off, the density rules,
-# the extra rules' checksums, then the project's own checks
+# to the filled GDS, the release run of each sign-off and the density rules,
+# then the project's own checks, the fill's timing bounds among them, and
+# last the extra rules' checksums
 signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco fills
-	signoff run signoff/$(TOP).toml --release
-	signoff run signoff/$(TOP)_eco.toml --release
-	signoff run signoff/$(TOP)_e4.toml --release
-	signoff run signoff/$(TOP)_e4_eco.toml --release
-	$(MAKE) density-rules extra-rules-check extra-rules-check-fault
+	$(if $(filter 1,$(SIGNOFF_JOBS)),$(MAKE) release-runs && $(MAKE) density-rules,$(MAKE) -j 2 release-runs density-rules DENSITY_JOBS=1)
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) equivalence-layout equivalence-layout-fault
@@ -110,7 +119,10 @@ signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco fills
 	$(MAKE) e4-eco-spares-fault e4-eco-reference-fault e4-eco-equivalence e4-eco-equivalence-fault e4-eco-scan-shift \
 	    e4-compare-views e4-compare-views-fault
 	$(MAKE) e4-spare-map-check spare-map-fault e4-spare-reach-check spare-reach-fault e4-compare-masks compare-masks-fault
-	$(MAKE) fill density e4-fill e4-density density-fault
+	$(MAKE) density e4-density eco-density e4-eco-density density-fault e4-eco-compare-masks-fill eco-compare-masks-fill
+	$(MAKE) -j 2 fill-timing-modes e4-fill-timing-modes
+	$(MAKE) -j 2 eco-fill-timing e4-eco-fill-timing
+	$(MAKE) extra-rules-check extra-rules-check-fault
 
 clean:
 	rm -rf $(BUILD)/*

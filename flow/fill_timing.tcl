@@ -47,10 +47,20 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     exec grep -q -x "\\*C_UNIT $scale PF" $out/$corner.spef
     read_spef -corner $corner $out/$corner.spef
 }
+# with a floor (ns), a worst slack under it is a miss and fails the bound
+set floor [expr {[info exists ::env(TIMING_MIN_SLACK)] ? $::env(TIMING_MIN_SLACK) : ""}]
+set misses {}
 foreach corner {slow fast} {
     foreach delay {max min} {
         set path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
-        puts [format "worst slack %s %s %.4f" $corner $delay [get_property [lindex $path 0] slack]]
+        if {[llength $path] == 0} {
+            error "no timing path at $corner $delay"
+        }
+        set slack [get_property [lindex $path 0] slack]
+        puts [format "worst slack %s %s %.4f" $corner $delay $slack]
+        if {$floor ne "" && $slack < $floor} {
+            lappend misses "$corner $delay [format %.4f $slack]"
+        }
     }
 }
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {cap slew net} -digits 4 > $out/setup_slow.rpt
@@ -59,6 +69,10 @@ if {[info exists ::env(TIMING_NETS)]} {
     foreach name $::env(TIMING_NETS) {
         report_net -corner slow -digits 5 $name
     }
+}
+
+if {[llength $misses] > 0} {
+    puts "FILL TIMING FAIL worst slack under $floor ns: [join $misses {, }]"
 }
 
 # nets of the setup paths at slow whose slack falls under the margin
@@ -80,4 +94,8 @@ if {[info exists ::env(TIMING_MARGIN)] && $::env(TIMING_MARGIN) ne ""} {
     puts $file [join $nets \n]
     close $file
     puts "paths under the margin: [llength $paths], their nets: [llength $nets]"
+}
+
+if {[llength $misses] > 0} {
+    exit 1
 }

@@ -224,6 +224,8 @@ fill: $(FILL_DIR)/6_fill.gds
 FILL_TIMING_NET ?= 1
 # with a margin (ns), the nets of the setup paths under it are listed
 FILL_TIMING_MARGIN ?=
+# a worst slack under this floor (ns) fails the bound: a miss with fill
+FILL_TIMING_MIN_SLACK ?= 0.0
 # the filled layout to bound: the base's or derivative's, or an ECO revision's
 FILL_TIMING_DIR ?= $(FILL_DIR)
 # the mode: func, or shift (scan shift at 25 MHz, constraints/shift.sdc)
@@ -233,7 +235,7 @@ FILL_TIMING_OUT = $(FILL_TIMING_DIR)/timing_$(FILL_TIMING_MODE)_$(FILL_TIMING_NE
 fill-timing: $(FILL_TIMING_DIR)/6_fill.gds flow/fill_timing.tcl
 	@mkdir -p $(FILL_TIMING_OUT)
 	TIMING_OUT=$(FILL_TIMING_OUT) TIMING_DEF=$(FILL_TIMING_DIR)/6_fill.def TIMING_FILL_NET=$(FILL_TIMING_NET) \
-	    TIMING_MARGIN=$(FILL_TIMING_MARGIN) \
+	    TIMING_MARGIN=$(FILL_TIMING_MARGIN) TIMING_MIN_SLACK=$(FILL_TIMING_MIN_SLACK) \
 	    TIMING_SDC=constraints/$(FILL_TIMING_MODE).sdc RCX_RULES=$(RCX_RULES) PNR_THREADS=4 $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/fill_timing.tcl \
 	    > $(FILL_TIMING_OUT).log 2>&1 || { tail -20 $(FILL_TIMING_OUT).log; exit 1; }
 	@grep -h "^worst slack" $(FILL_TIMING_OUT).log
@@ -251,7 +253,7 @@ fill-timing-modes:
 FILL_NETS_FILE := flow/fill_nets_$(or $(VARIANT),base).txt
 .PHONY: fill-nets
 fill-nets:
-	$(MAKE) fill-timing FILL_TIMING_MARGIN=0.05
+	$(MAKE) fill-timing FILL_TIMING_MARGIN=0.05 FILL_TIMING_MIN_SLACK=
 	@{ echo "# written by make fill-nets: nets of setup paths under 0.05 ns at slow with fill counted"; \
 	    cat $(FILL_DIR)/timing_func_1/nets.txt $(FILL_WIDE_NETS) | grep -v '^#' | grep . | sort -u; } > $(FILL_DIR)/nets_union.txt
 	@if cmp -s $(FILL_DIR)/nets_union.txt $(FILL_NETS_FILE); then echo "fill-nets: $(FILL_NETS_FILE) holds every net under the margin"; \
