@@ -92,11 +92,14 @@ extra-rules-check-fault: fill
 	@grep -q "^EXTRA RULES FAIL signoff/$(TOP)_extra.toml: build/pnr/fill/6_fill.gds has md5 .*, the extra rules judged 00000000000000000000000000000000" \
 	    $(EXTRA_RULES_OUT)/fault.log || { echo "the md5 mismatch is not named"; exit 1; }
 
-# the release runs one after another, with the density rules beside them one
-# at a time; RECORD=1 writes the release runs' figures to runs/signoff.csv
-.PHONY: release-runs
+# the release runs one after another; they compare their figures with
+# runs/signoff.csv, which whole runs of their own write (make record-runs)
+.PHONY: release-runs record-runs
 release-runs:
-	$(foreach layout,$(LAYOUTS),signoff run signoff/$(layout).toml --release $(if $(RECORD),--record) &&) true
+	$(foreach layout,$(LAYOUTS),signoff run signoff/$(layout).toml --release &&) true
+
+record-runs:
+	$(foreach layout,$(LAYOUTS),signoff run signoff/$(layout).toml --record &&) true
 
 # SIGNOFF_JOBS=1 runs them one after another, for a machine that has other
 # runs on it

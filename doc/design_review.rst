@@ -300,8 +300,8 @@ Findings on the fill plan
 The plan for filling the four layouts, timing them with their fill and
 running the kit's whole deck was reviewed before the fill stage was
 written, by a reviewer with no part in it. Rows F1 to F5 give its
-findings. The fill stage of run record 18 is a first step, and every row
-that it does not yet cover is marked open.
+findings. Run records 18 and 19 give the fill of all four layouts; a row
+says what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +318,14 @@ that it does not yet cover is marked open.
        block draws no TopMetal2, and the kit allows no waiver, so a run
        with the density rules fails and a release run cannot hold it.
      - high
-     - The density rules run in configurations of their own, outside the
-       release runs, with TM2.c as their one pending row; the integration
-       notes state what TopMetal2 must bring over the block.
-     - open; the density script and the kit's density deck give TM2.c
-       0.00% on both filled layouts, and every other rule passes on the
-       base (run record 18)
+     - The density rules run in configurations of their own
+       (the density configurations, `make density-rules`), outside the
+       release runs, with TM2.c as their one pending row, keyed to those
+       configurations alone; the integration notes state what TopMetal2
+       must bring over the block.
+     - the density script gives TM2.c 0.00% on all four filled layouts
+       and every other density rule passing (run record 19); the
+       integration notes' fill section
    * - F2
      - The kit's extra rules do not fit `make signoff`: the main rules
        alone took up to 44 minutes on the unfilled derivative, the extra
@@ -331,10 +333,12 @@ that it does not yet cover is marked open.
        already had to be kept apart for memory.
      - high
      - The extra rules run once on each final filled GDS in a target of
-       their own, at most two at a time, with a checksum of the GDS that
-       repeats; `make signoff` holds the checksum equal.
-     - open; the filled GDS is written without time stamps and rebuilt
-       byte for byte (run record 18); the extra rules have not been run
+       their own (`make extra-rules`, two runs at a time), each result
+       recorded with the md5 of the GDS that it judged
+       (runs/extra_rules.csv); `make signoff` rebuilds the filled GDS
+       files and holds each to its md5 (`make extra-rules-check`, which
+       fails on another md5).
+     - run record 19
    * - F3
      - Fill that the timing never sees: the sign-off extracts the
        database, so fill in the GDS alone is never timed, and the
@@ -343,23 +347,26 @@ that it does not yet cover is marked open.
      - A trial finds whether the extraction reads fill in the database;
        since it does not read the FILLS section, the fill is bounded as a
        grounded net in a scratch copy and timed at slow and fast
-       (`make fill-timing`), and the fill-to-signal distance follows from
-       that bound.
-     - run record 18: with fill 0.42 um from every shape the base misses
-       setup by 0.074 ns; with wider spaces on Metal3 to Metal5 near the
-       clock nets and 57 listed nets it keeps +0.011 ns in the sign-off's
-       slack check with the fill as a grounded net. Signing off the filled
-       database is open
+       (`make fill-timing`, both modes, all four layouts), the bound
+       fails on a negative slack, and the fill-to-signal distance follows
+       from it.
+     - run records 18 and 19: with fill 0.42 um from every shape the base
+       missed setup by 0.074 ns; with wider spaces on Metal3 to Metal5
+       near the clock nets and 57 listed nets the four layouts keep
+       +0.0159 to +0.1144 ns of setup and +0.0587 to +0.0615 ns of hold in
+       both modes, and the sign-off's own slack check with the base's
+       fill as a grounded net gives +0.0171 ns and +0.0769 ns
    * - F4
      - Fill up to the die's edge: the chip's router may come within 0.21
        to 0.24 um of the edge on Metal1 to Metal5 and 1.64 um on
        TopMetal1, under the fill-to-drawn rules of 0.42 um and 3.0 um.
      - medium
      - The fill stays back from the edge by its fill-to-drawn spacing on
-       each layer (flow/fill.tcl); the integration notes are to state the
-       band and its density.
-     - the fill stage's regions (run record 18); the integration notes'
-       band is open
+       each layer (flow/fill.tcl; the ECO revisions keep the base's
+       fill); the integration notes state the band and the density that
+       the chip can count on beside it.
+     - the fill stage's regions (run records 18 and 19); the integration
+       notes' fill section
    * - F5
      - Fill inside the SRAMs, or a nofill marker over them: the SRAM views
        carry no fill keep-out, and a GatPoly nofill marker over a bank
@@ -368,7 +375,7 @@ that it does not yet cover is marked open.
      - medium
      - The fill stage cuts the SRAM outlines out of its region from the
        front end to Metal4 and draws no marker; Metal5 and TopMetal1 are
-       filled over them. The stage stops on any fill below Metal5 that
-       touches an SRAM.
-     - the fill stage's own check and the sign-off's drc check of the
-       filled base (run record 18)
+       filled over them. The fill stages stop on any fill below Metal5
+       that touches an SRAM.
+     - the fill stages' own check and the sign-off's drc check of the
+       four filled layouts (run record 19)

@@ -145,7 +145,8 @@ Views
 =======================  =================================================
 File                     Contents
 =======================  =================================================
-`salzburg_de.gds`        the layout, merged with the SRAMs' and cells' GDS
+`salzburg_de.gds`        the layout with its fill, merged with the SRAMs'
+                         and cells' GDS
 `salzburg_de.lef`        abstract: size, pins, every layer up to TopMetal1
                          blocked over the die, supply pins on TopMetal1
 `salzburg_de_slow.lib`   timing model at the slow corner
@@ -168,6 +169,77 @@ inside the block, on-chip variation derates and the IR drop, so the chip's
 timing across the boundary should be confirmed flat with the netlist and
 SPEF. `make compare-views` holds the ECO revision's pin order file and
 abstract to the base revision's.
+
+Fill
+----
+
+Each GDS view carries the block's own fill, and the sign-off judges that
+filled GDS (run record 19). The fill stage follows the final routed
+database (flow/fill.tcl for the base and the derivative,
+flow/fill_eco.tcl for the ECO revisions) and keeps to the kit's filler
+rules (SG13G2 layout rules, sections 5.6, 5.9, 5.18 and 5.23):
+
+==================  ========================================================
+Item                Block
+==================  ========================================================
+layers filled       Activ, GatPoly, Metal1 to Metal5 and TopMetal1, on the
+                    filler datatype 22 in the top cell
+not filled          TopMetal2, which is the chip's
+edge band           no fill within 1.1 um of the die's edge on Activ and
+                    GatPoly, 0.42 um on Metal1 to Metal5 and 3.0 um on
+                    TopMetal1 (each layer's fill-to-drawn spacing), so the
+                    chip's wiring beside the block cannot break a fill rule
+SRAMs               no fill inside their outlines from Activ to Metal4 and
+                    no nofill marker over them; Metal5 and TopMetal1 are
+                    filled over them
+signal pins         no fill on Metal1 to Metal5 within 2 um of a signal pin
+==================  ========================================================
+
+Global densities after fill, against the kit's limits (`make density` and
+its variants, run record 19):
+
+==========  ==========  ======  =======  ==========  ==========
+Layer       Limits (%)  Base    ECO      Derivative  Derivative
+                                                     ECO
+==========  ==========  ======  =======  ==========  ==========
+Activ       35 to 55    36.89   36.90    36.77       36.77
+GatPoly     15 or more  20.37   20.36    18.95       18.95
+Metal1      35 to 60    47.56   47.55    46.75       46.75
+Metal2      35 to 60    38.97   38.88    35.98       35.85
+Metal3      35 to 60    36.97   36.88    35.37       35.20
+Metal4      35 to 60    41.45   41.33    40.48       40.48
+Metal5      35 to 60    44.12   43.84    42.64       42.64
+TopMetal1   25 to 70    43.11   43.11    43.26       43.26
+TopMetal2   25 to 70    0.00    0.00     0.00        0.00
+==========  ==========  ======  =======  ==========  ==========
+
+Every 800 um window of the block lies within the kit's window limits
+(Activ 25% to 65%, the metals 25% to 75%); the lowest are Metal4 at 27.13%
+and Activ at 28.58%, both on the derivative and its ECO revision. A chip window that reaches across the block's edge sees the
+block's density up to the edge band, and no fill of the block within the
+band.
+
+The chip must not fill over the block on Activ, GatPoly, Metal1 to Metal5
+or TopMetal1: the abstract blocks those layers over the whole die, and the
+block's densities above are its own. TopMetal2 over the block is the
+chip's. The block draws none, so the kit's TM2.c (a global TopMetal2
+density of 25% to 70%) stands at 0.00% in the block's own density runs,
+with no waiver allowed: the chip's TopMetal2 straps over the block and its
+TopMetal2 fill (SG13G2 layout rules, section 5.26) must bring TopMetal2 to
+at least 25% over the chip. Straps of the width and pitch that the IR drop
+figures assume (2.2 um at 75.6 um between nets) cover 2.9%, so the chip's
+TopMetal2 fill over the block has to give the other 22% or more. The
+block's TopMetal1 fill lies 3.0 um or more from its straps, where the
+chip's TopVia2 meet them.
+
+An ECO revision's fill is made from its base layout's fill: every fill
+shape of the base stays, except those within the fill spacing of the
+ECO's changed wiring (0.42 um on Metal1 to Metal5, and the wider spaces
+kept near clock nets), and fill is added again only where a density rule
+would fail, which no layout needed. The masks that the ECO's wiring does
+not change therefore keep the base's fill, and the comparison of the two
+filled GDS files (`make e4-eco-compare-masks-fill`) names the masks to
+remake, fill included (derivative's ECO revision below).
 
 Four-engine derivative
 ----------------------
@@ -233,18 +305,27 @@ The ECO revision of the derivative (`salzburg_de_e4-eco`, `ID`
 0x5DE0_0204) is the lag-step damping made from 148 of these spares by a
 change of metal and vias alone: no cell is added, removed, moved or resized,
 and ports, pins, outline, clock tree, placement and grid are the
-derivative's. A layer-by-layer comparison of the two GDS files (`make
-e4-compare-masks`, run record 15) shows which masks the chip team remakes:
+derivative's. A layer-by-layer comparison of the two filled GDS files
+(`make e4-eco-compare-masks-fill`, run record 19) shows which masks the
+chip team remakes:
 
 =================  ============================================
 Masks              Status
 =================  ============================================
-Via1, Metal2,      changed (Metal2 3,349 um2 and Metal3 8,031 um2
-Via2, Metal3       of XOR area, Via1 23 um2, Via2 149 um2)
-every other layer  unchanged: the front-end layers, Metal1 (the new
-                   Via1 pads lie on the cells' pins), Via3, Metal4,
-                   Via4, Metal5, TopVia1 and TopMetal1
+Via1, Metal2,      changed (drawn XOR area: Metal2 3,349 um2,
+Via2, Metal3       Metal3 8,031 um2, Via1 23 um2, Via2 149 um2;
+                   fill XOR area: Metal2 6,683 um2, Metal3
+                   10,326 um2, where 1,273 and 1,351 of the
+                   derivative's fill shapes made room for the new
+                   wiring)
+every other layer  unchanged, fill included: the front-end layers,
+                   Metal1 (the new Via1 pads lie on the cells'
+                   pins), Via3, Metal4, Via4, Metal5, TopVia1 and
+                   TopMetal1
 =================  ============================================
+
+The list is the one without fill (run record 15): the ECO's wiring stays on
+Metal2 and Metal3, and its fill is the derivative's on every other layer.
 
 The islands are sized and placed for the damping and for changes in the
 ingest, the result merge and the control registers. An ECO in another unit
