@@ -182,7 +182,7 @@ hand-off: compare-views compare-views-fault
 
 # fill of the ECO revision, made from the base layout's fill
 # (flow/fill_eco.tcl): the base's fill shapes stay where the ECO's wiring
-# leaves them their room, so that the masks that the wiring does not change
+# and its new, moved or resized cells leave them their room, so that the masks that the wiring does not change
 # keep the base's fill, and the densities are checked again
 ECO_FILL_DIR := $(ECO_PNR_DIR)/fill
 .PHONY: eco-fill eco-density eco-fill-timing eco-compare-masks-fill
@@ -191,11 +191,12 @@ $(eval $(call content_stamp,eco_fill,flow/fill_eco.tcl scripts/def_net_changes.p
 $(ECO_FILL_DIR)/6_fill.gds: $(call stamp,eco_fill) $(FILL_DIR)/6_fill.gds $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def \
     $(ECO_PNR_DIR)/6_final.gds flow/fill_eco.tcl scripts/def_net_changes.py scripts/fill_gds.py scripts/fill_activ.py
 	@mkdir -p $(ECO_FILL_DIR)
-	python3 scripts/def_net_changes.py --nets $(ECO_FILL_DIR)/changed_nets.txt $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def \
-	    > $(ECO_FILL_DIR)/changed_nets.log
-	@head -1 $(ECO_FILL_DIR)/changed_nets.log
+	python3 scripts/def_net_changes.py --nets $(ECO_FILL_DIR)/changed_nets.txt --cells $(ECO_FILL_DIR)/changed_cells.txt \
+	    $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def > $(ECO_FILL_DIR)/changed_nets.log
+	@head -2 $(ECO_FILL_DIR)/changed_nets.log
 	FILL_INPUT=$(ECO_PNR_DIR)/6_final.odb FILL_GDS=$(ECO_PNR_DIR)/6_final.gds FILL_FROM=$(FILL_DIR)/6_fill.def \
-	    FILL_CHANGED_NETS=$(ECO_FILL_DIR)/changed_nets.txt FILL_DIR=$(ECO_FILL_DIR) $(PNR) flow/fill_eco.tcl \
+	    FILL_CHANGED_NETS=$(ECO_FILL_DIR)/changed_nets.txt FILL_CHANGED_CELLS=$(ECO_FILL_DIR)/changed_cells.txt \
+	    FILL_DIR=$(ECO_FILL_DIR) $(PNR) flow/fill_eco.tcl \
 	    > $(ECO_FILL_DIR)/fill.log 2>&1 || { rm -f $@; tail -20 $(ECO_FILL_DIR)/fill.log; exit 1; }
 	@grep -h "^fill:" $(ECO_FILL_DIR)/fill.log
 	$(DENSITY_PYTHON) scripts/fill_activ.py $(ECO_FILL_DIR)/6_fill_metal.gds $@ --def $(ECO_PNR_DIR)/6_final.def --top $(TOP) \
@@ -204,6 +205,18 @@ $(ECO_FILL_DIR)/6_fill.gds: $(call stamp,eco_fill) $(FILL_DIR)/6_fill.gds $(ECO_
 	@tail -3 $(ECO_FILL_DIR)/fill_activ.log
 
 eco-fill: $(ECO_FILL_DIR)/6_fill.gds
+
+# the ECO fill must stop on a changed cell that the layout lacks
+.PHONY: eco-fill-fault
+eco-fill-fault: $(ECO_FILL_DIR)/6_fill.gds
+	@mkdir -p $(ECO_FILL_DIR)/fault
+	@if FILL_INPUT=$(ECO_PNR_DIR)/6_final.odb FILL_GDS=$(ECO_PNR_DIR)/6_final.gds FILL_FROM=$(FILL_DIR)/6_fill.def \
+	    FILL_CHANGED_NETS=$(ECO_FILL_DIR)/changed_nets.txt FILL_CHANGED_CELLS=tests/cases/eco/changed_cells_unknown.txt \
+	    FILL_DIR=$(ECO_FILL_DIR)/fault $(PNR) flow/fill_eco.tcl > $(ECO_FILL_DIR)/fault/fill.log 2>&1; then \
+	    echo "fill_eco.tcl passed an unknown changed cell"; exit 1; fi
+	@grep -q "instance u_no_such_cell of tests/cases/eco/changed_cells_unknown.txt is not in" $(ECO_FILL_DIR)/fault/fill.log \
+	    || { tail -5 $(ECO_FILL_DIR)/fault/fill.log; echo "the unknown cell is not named"; exit 1; }
+	@echo "eco-fill-fault: fill_eco.tcl stops on u_no_such_cell"
 
 eco-density: $(ECO_FILL_DIR)/6_fill.gds
 	$(MAKE) density DENSITY_BEFORE=$(ECO_PNR_DIR)/6_final.gds DENSITY_DIR=$(ECO_FILL_DIR)

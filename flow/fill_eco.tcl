@@ -180,6 +180,64 @@ foreach name $names {
         }
     }
 }
+# the instances that the ECO added, moved or resized (scripts/def_net_changes.py
+# --cells): fill on their layers within the fill spacing of their outline,
+# since fill of the base may lie over a filler cell that the ECO replaced
+set cells_file [setting FILL_CHANGED_CELLS ""]
+set cell_count 0
+if {$cells_file ne ""} {
+    set file [open $cells_file]
+    set cell_names {}
+    foreach line [split [read $file] \n] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match #* $name]} {
+            lappend cell_names $name
+        }
+    }
+    close $file
+    foreach name $cell_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "instance $name of $cells_file is not in $input"
+        }
+        incr cell_count
+        set master [$inst getMaster]
+        set layers [dict create]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    dict set layers [[$geometry getTechLayer] getName] 1
+                }
+            }
+        }
+        foreach obstruction [$master getObstructions] {
+            dict set layers [[$obstruction getTechLayer] getName] 1
+        }
+        lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+        foreach layer [dict keys $layers] {
+            if {![dict exists $space $layer]} {
+                continue
+            }
+            set reach [dict get $space $layer]
+            set grown [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+            lassign $grown gx1 gy1 gx2 gy2
+            for {set ix [expr {$gx1 / $bin}]} {$ix <= $gx2 / $bin} {incr ix} {
+                for {set iy [expr {$gy1 / $bin}]} {$iy <= $gy2 / $bin} {incr iy} {
+                    if {![dict exists $bins $layer,$ix,$iy]} {
+                        continue
+                    }
+                    foreach fill [dict get $bins $layer,$ix,$iy] {
+                        if {[overlap $grown [box_of [$fill getRect]]]} {
+                            dict set doomed $fill $layer
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+puts "fill: $cell_count new, moved or resized instances"
+
 set taken [dict create]
 dict for {fill layer} $doomed {
     dict incr taken $layer

@@ -80,6 +80,7 @@ base_lane() {
     step "density report fails on a file that is no layout" make density-fault
     step "extra rules' record fails on a GDS of another md5" make extra-rules-check-fault
     step "ECO: fill from the base layout's fill" make eco-fill
+    step "ECO: fill stops on an unknown changed cell" make eco-fill-fault
 }
 
 derivative_lane() {

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""usage: def_net_changes.py [--nets FILE] BASE.def CHANGED.def [HELD_LAYER...]:
+"""usage: def_net_changes.py [--nets FILE] [--cells FILE] BASE.def CHANGED.def [HELD_LAYER...]:
 the nets whose wiring differs between two layouts, the wire and vias added or
 taken away on each layer, and a failure when a held layer changed; --nets
-writes the names of those nets that CHANGED.def holds to FILE, one a line"""
+writes the names of those nets that CHANGED.def holds to FILE, one a line,
+and --cells the instances of CHANGED.def whose cell, place and orientation
+BASE.def has on no instance (new, moved or resized cells)"""
 
 import re
 import sys
@@ -39,6 +41,31 @@ def nets(path):
     if not found:
         raise SystemExit(f"def_net_changes: no NETS section in {path}")
     return found, units
+
+
+PLACED = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def components(path):
+    """(name, cell, x, y, orientation) of every placed instance"""
+    found = []
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if not inside:
+                if line.startswith("COMPONENTS "):
+                    inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = PLACED.match(line)
+            if match:
+                found.append(match.groups())
+            elif line.strip().startswith("- "):
+                raise SystemExit(f"def_net_changes: unread component line in {path}: {line.strip()}")
+    if not found:
+        raise SystemExit(f"def_net_changes: no COMPONENTS section in {path}")
+    return found
 
 
 def wiring(text, units):
@@ -99,10 +126,14 @@ def wiring(text, units):
 def main():
     arguments = sys.argv[1:]
     names_file = None
-    if arguments[:1] == ["--nets"]:
+    cells_file = None
+    while arguments[:1] in (["--nets"], ["--cells"]):
         if len(arguments) < 2:
             raise SystemExit(__doc__)
-        names_file = arguments[1]
+        if arguments[0] == "--nets":
+            names_file = arguments[1]
+        else:
+            cells_file = arguments[1]
         arguments = arguments[2:]
     if len(arguments) < 2:
         raise SystemExit(__doc__)
@@ -136,6 +167,12 @@ def main():
         for via in set(old_vias) | set(new_vias):
             via_change[via] += new_vias[via] - old_vias[via]
     print(f"nets with changed wiring: {len(rerouted)}")
+    if cells_file is not None:
+        placed = {tuple(entry[1:]) for entry in components(arguments[0])}
+        moved = [entry[0] for entry in components(arguments[1]) if tuple(entry[1:]) not in placed]
+        print(f"instances new, moved or resized: {len(moved)}")
+        with open(cells_file, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in moved))
     if names_file is not None:
         with open(names_file, "w") as handle:
             # nets of the changed layout alone: a net that it lacks left only room

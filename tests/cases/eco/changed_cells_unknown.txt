@@ -1,0 +1,1 @@
+u_no_such_cell
