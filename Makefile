@@ -78,7 +78,7 @@ extra-rules-%:
 	signoff run signoff/$*_extra.toml --only drc --out $(EXTRA_RULES_OUT)/$* -j $(SIGNOFF_CORES) \
 	    > $(EXTRA_RULES_OUT)/$*.log 2>&1 || true
 	@tail -3 $(EXTRA_RULES_OUT)/$*.log
-	flock $(EXTRA_RULES_CSV).lock python3 scripts/extra_rules.py record $(EXTRA_RULES_CSV) signoff/$*_extra.toml $(EXTRA_RULES_OUT)/$*
+	flock $(EXTRA_RULES_OUT)/record.lock python3 scripts/extra_rules.py record $(EXTRA_RULES_CSV) signoff/$*_extra.toml $(EXTRA_RULES_OUT)/$*
 
 extra-rules-check: fills
 	python3 scripts/extra_rules.py check $(EXTRA_RULES_CSV) $(foreach layout,$(LAYOUTS),signoff/$(layout)_extra.toml)
