@@ -354,8 +354,9 @@ says what is still open.
        missed setup by 0.074 ns; with wider spaces on Metal3 to Metal5
        near the clock nets and 57 listed nets the four layouts keep
        +0.0159 to +0.1144 ns of setup and +0.0587 to +0.0615 ns of hold in
-       both modes, and the sign-off's own slack check with the base's
-       fill as a grounded net gives +0.0171 ns and +0.0769 ns
+       both modes; the sign-off's own slack check with each layout's fill
+       as a grounded net gives setup +0.0159 to +0.1144 ns and hold
+       +0.0630 to +0.0771 ns
    * - F4
      - Fill up to the die's edge: the chip's router may come within 0.21
        to 0.24 um of the edge on Metal1 to Metal5 and 1.64 um on

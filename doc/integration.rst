@@ -204,7 +204,7 @@ Layer       Limits (%)  Base    ECO      Derivative  Derivative
 ==========  ==========  ======  =======  ==========  ==========
 Activ       35 to 55    36.89   36.90    36.77       36.77
 GatPoly     15 or more  20.37   20.36    18.95       18.95
-Metal1      35 to 60    47.56   47.55    46.75       46.75
+Metal1      35 to 60    47.56   47.54    46.75       46.75
 Metal2      35 to 60    38.97   38.88    35.98       35.85
 Metal3      35 to 60    36.97   36.88    35.37       35.20
 Metal4      35 to 60    41.45   41.33    40.48       40.48

@@ -46,6 +46,10 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 18 e4, fill as ground net    bound      +0.113    n/a       +0.057     n/a       n/a  core 3,895,491
 18 base, final fill, ground  signoff    +0.011    0         +0.077     n/a       n/a  core 2,982,148
 18 e4, final fill, ground    bound      +0.115    n/a       +0.059     n/a       n/a  core 3,895,491
+19 base, fill as ground net  signoff    +0.017    0         +0.077     n/a       n/a  core 2,982,148
+19 ECO, fill as ground net   signoff    +0.016    0         +0.077     n/a       n/a  core 2,982,148
+19 e4, fill as ground net    signoff    +0.114    0         +0.063     n/a       n/a  core 3,895,491
+19 e4 ECO, fill, ground net  signoff    +0.114    0         +0.063     n/a       n/a  core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
@@ -53,7 +57,11 @@ Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
 11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
 14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst,
-17_release_1_2_1.rst, 18_fill_trial.rst (overflow in tracks over capacity).
+17_release_1_2_1.rst, 18_fill_trial.rst, 19_fill.rst (overflow in tracks
+over capacity). extra_rules.csv holds the kit's extra DRC rules' result on
+each filled GDS with the md5 of the file that it judged, and
+signoff_report_fill.txt the verdict lines of record 19's density, extra
+rules' and whole sign-off runs.
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
