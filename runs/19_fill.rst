@@ -219,14 +219,14 @@ Density rules
 --out build/density_rules/NAME -j 4`, one at a time, beside the extra
 rules' runs):
 
-=========================  ================  =======  ==================  ==============
-Configuration              GDS (md5)         drc      open items          time
-=========================  ================  =======  ==================  ==============
-salzburg_de-density        192ee3c4          OPEN     rule/TM2.c          905 s
-salzburg_de-eco-density    9dbfb83e          OPEN     rule/TM2.c          993 s
-salzburg_de_e4-density     449aef63          OPEN     rule/TM2.c          1,602 s
-salzburg_de_e4-eco-density 428d6e6c          OPEN     rule/TM2.c          1,260 s
-=========================  ================  =======  ==================  ==============
+==========================  ================  =======  ==================  ==============
+Configuration               GDS (md5)         drc      open items          time
+==========================  ================  =======  ==================  ==============
+salzburg_de-density         192ee3c4          OPEN     rule/TM2.c          905 s
+salzburg_de-eco-density     9dbfb83e          OPEN     rule/TM2.c          993 s
+salzburg_de_e4-density      449aef63          OPEN     rule/TM2.c          1,602 s
+salzburg_de_e4-eco-density  428d6e6c          OPEN     rule/TM2.c          1,260 s
+==========================  ================  =======  ==================  ==============
 
 Each ran 590 main rules and the density deck (3 of 4 items passed: the
 GDS held to the database, its cells, the deck; TM2.c open under its
