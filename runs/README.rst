@@ -50,6 +50,10 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 19 ECO, fill as ground net   signoff    +0.016    0         +0.077     n/a       n/a  core 2,982,148
 19 e4, fill as ground net    signoff    +0.114    0         +0.063     n/a       n/a  core 3,895,491
 19 e4 ECO, fill, ground net  signoff    +0.114    0         +0.063     n/a       n/a  core 3,895,491
+20 base release, filled      signoff    +0.125    0         +0.080     n/a       0    core 2,982,148
+20 ECO release, filled       signoff    +0.117    0         +0.086     n/a       0    core 2,982,148
+20 e4 release, filled        signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
+20 e4 ECO release, filled    signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
@@ -57,11 +61,12 @@ Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
 11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
 14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst,
-17_release_1_2_1.rst, 18_fill_trial.rst, 19_fill.rst (overflow in tracks
-over capacity). extra_rules.csv holds the kit's extra DRC rules' result on
+17_release_1_2_1.rst, 18_fill_trial.rst, 19_fill.rst, 20_release_1_3.rst
+(overflow in tracks over capacity). extra_rules.csv holds the kit's extra DRC rules' result on
 each filled GDS with the md5 of the file that it judged, and
 signoff_report_fill.txt the verdict lines of record 19's density, extra
-rules' and whole sign-off runs.
+rules' and whole sign-off runs, signoff_report_release_1_3.txt the item lines
+of record 20's release and density runs.
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
@@ -93,4 +98,8 @@ Release  Commit    Release runs
                    on a clean checkout, record 17; the derivative ECO
                    revision's proof against its RTL split at registers; the
                    release is the commit that adds record 17
+1.3      rec. 20   the four filled layouts, all on fc51862 (31, 32, 31, 32
+                   passed), from `make signoff` on a clean checkout, record
+                   20, beside them the density configurations (TM2.c open,
+                   pending); the release is the commit that adds record 20
 =======  ========  ===========================================================
