@@ -2,6 +2,8 @@ module apb_bridge (
     input  wire        pclk,
     input  wire        rst_n,
     input  wire        core_ready,
+    input  wire        core_rst_n,
+    output reg         reset_seen,
     input  wire [11:0] apb_addr,
     input  wire        apb_sel,
     input  wire        apb_enable,
@@ -56,6 +58,17 @@ module apb_bridge (
     assign start = (state == IDLE) && apb_sel && !apb_ready && settled && !request && !acknowledge_seen && (idle_seen || !core_ready);
     assign finish = (state == WAIT) && (!core_ready || acknowledge_seen);
     assign answered = state[1] || finish || (start && !core_ready);
+
+    // set once core_ready has been seen low since the core reset, so any
+    // access in flight has been ended and request cleared; the core takes
+    // no request before it sees this
+    always @(posedge pclk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            reset_seen <= 1'b0;
+        end else if (!core_ready) begin
+            reset_seen <= 1'b1;
+        end
+    end
 
     // holding registers, loaded only while the core ignores them
     always @(posedge pclk) begin

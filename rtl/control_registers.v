@@ -3,6 +3,7 @@ module control_registers #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  bridge_reset_seen,
     input  wire                  request,
     input  wire [11:0]           request_addr,
     input  wire [31:0]           request_wdata,
@@ -71,6 +72,8 @@ module control_registers #(
     reg                refused;
     reg                bank_access;
     wire               request_seen;
+    wire               bridge_cleared;
+    reg                bridge_cleared_last;
     wire [9:0]         word;
     wire               known;
     wire               read_only;
@@ -93,6 +96,23 @@ module control_registers #(
         .d(request),
         .q(request_seen)
     );
+
+    // the bridge's flag passes one flop more than request, so request_seen
+    // already shows the request that the bridge cleared when it saw the reset
+    sync_cell u_bridge_sync (
+        .clk(clk),
+        .rst_n(rst_n),
+        .d(bridge_reset_seen),
+        .q(bridge_cleared)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bridge_cleared_last <= 1'b0;
+        end else begin
+            bridge_cleared_last <= bridge_cleared;
+        end
+    end
 
     // decode of the copied access
     assign word = command_addr[11:2];
@@ -157,6 +177,38 @@ module control_registers #(
         end
     end
 
+    // the answer has no reset: after a core reset the bridge may still take
+    // it on the edges before it sees the reset, and the core holds it until
+    // then in WAIT_LOW
+    always @(posedge clk) begin
+        case (state)
+            DECODE: begin
+                answer_data <= (command_write || refusal) ? 32'd0 : register_value;
+            end
+
+            EXECUTE: begin
+                if (refused) begin
+                    answer_error <= 1'b1;
+                end else if (!bank_access) begin
+                    answer_error <= 1'b0;
+                end
+            end
+
+            TAP: begin
+                if (bist_active) begin
+                    answer_error <= 1'b1;
+                    answer_data <= 32'd0;
+                end else if (tap_complete) begin
+                    answer_error <= 1'b0;
+                    answer_data <= tap_write ? 32'd0 : read_word_last[31:0];
+                end
+            end
+
+            default: begin
+            end
+        endcase
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= WAIT_LOW;
@@ -164,8 +216,6 @@ module control_registers #(
             command_data <= 32'd0;
             command_write <= 1'b0;
             acknowledge <= 1'b0;
-            answer_data <= 32'd0;
-            answer_error <= 1'b0;
             refused <= 1'b0;
             bank_access <= 1'b0;
             theta <= 16'd0;
@@ -185,9 +235,10 @@ module control_registers #(
             idle <= (state == IDLE) && !acknowledge;
 
             case (state)
-                // a request still high from before the reset is never taken
+                // no request is taken before the bridge has seen the reset,
+                // which ends every access that it started before
                 WAIT_LOW: begin
-                    if (!request_seen) begin
+                    if (bridge_cleared_last) begin
                         state <= IDLE;
                     end
                 end
@@ -201,17 +252,14 @@ module control_registers #(
                     end
                 end
 
-                // read data is taken here, the bridge ignores it until acknowledge
                 DECODE: begin
                     refused <= refusal;
                     bank_access <= bank_word;
-                    answer_data <= (command_write || refusal) ? 32'd0 : register_value;
                     state <= EXECUTE;
                 end
 
                 EXECUTE: begin
                     if (refused) begin
-                        answer_error <= 1'b1;
                         acknowledge <= 1'b1;
                         state <= ANSWER;
                     end else if (bank_access) begin
@@ -220,7 +268,6 @@ module control_registers #(
                         tap_seen <= {ENGINES{1'b0}};
                         state <= TAP;
                     end else begin
-                        answer_error <= 1'b0;
                         acknowledge <= 1'b1;
                         state <= ANSWER;
 
@@ -249,24 +296,19 @@ module control_registers #(
                 TAP: begin
                     if (bist_active) begin
                         tap_req <= {ENGINES{1'b0}};
-                        answer_error <= 1'b1;
-                        answer_data <= 32'd0;
                         acknowledge <= 1'b1;
                         state <= ANSWER;
                     end else if (tap_complete) begin
                         tap_req <= {ENGINES{1'b0}};
-                        answer_error <= 1'b0;
                         acknowledge <= 1'b1;
                         state <= ANSWER;
                         tap_phase <= tap_write ? tap_phase + 6'd1 : tap_phase;
 
                         if (tap_write) begin
                             tap_high <= command_data;
-                            answer_data <= 32'd0;
                         end else begin
                             tap_low <= read_word_last[31:0];
                             tap_high <= read_word_last[63:32];
-                            answer_data <= read_word_last[31:0];
                         end
                     end else begin
                         tap_seen <= tap_done;

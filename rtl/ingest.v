@@ -69,6 +69,11 @@ module ingest #(
     wire               consume;
     wire               finish;
     wire               accepted;
+    wire               cut_end;
+    wire               cut_well_formed;
+    wire               cut_accepted;
+    wire               ended_error;
+    wire               ended_no_reference;
     integer            index;
 
     assign accept = sample_tvalid && sample_tready;
@@ -98,6 +103,15 @@ module ingest #(
 
     assign finish = (state == FINISH);
     assign accepted = finish && well_formed && !line_ref && (targets != {ENGINES{1'b0}});
+
+    // a line whose last beat is taken by the edge at which hold acts is
+    // counted as it ended, and its results are lost with the windows in flight
+    assign cut_end = hold && ((state == DRAIN) || (((state == STREAM) || (state == CONSUME)) && line_closing) || ((state == IDLE) && accept && sample_tlast));
+    assign cut_well_formed = (state == DRAIN) ? well_formed : ((state != IDLE) && last_position);
+    assign cut_accepted = cut_end && cut_well_formed && !line_ref && (targets != {ENGINES{1'b0}});
+
+    assign ended_error = (finish && !well_formed) || (cut_end && !cut_well_formed);
+    assign ended_no_reference = (finish && well_formed && !line_ref && (targets == {ENGINES{1'b0}})) || (cut_end && cut_well_formed && !line_ref && (targets == {ENGINES{1'b0}}));
 
     assign line_end = finish ? targets : {ENGINES{1'b0}};
     assign line_ok = well_formed;
@@ -134,8 +148,8 @@ module ingest #(
             lines_accepted <= 16'd0;
             lines_dropped <= 16'd0;
         end else begin
-            line_error <= finish && !well_formed;
-            no_reference <= finish && well_formed && !line_ref && (targets == {ENGINES{1'b0}});
+            line_error <= ended_error;
+            no_reference <= ended_no_reference;
 
             if (load) begin
                 line_data <= sample_tdata;
@@ -159,11 +173,11 @@ module ingest #(
                 newest_half <= line_half;
             end
 
-            if (finish && !well_formed) begin
+            if (ended_error) begin
                 lines_dropped <= lines_dropped + 16'd1;
             end
 
-            if (accepted) begin
+            if (accepted || cut_accepted) begin
                 line_tag <= line_tag + 8'd1;
                 lines_accepted <= lines_accepted + 16'd1;
             end

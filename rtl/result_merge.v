@@ -91,6 +91,10 @@ module result_merge #(
                         // a staged beat never reached the port and is replaced by a closing beat
                         stage_valid <= 1'b0;
                         phase <= CLOSE;
+
+                        if (out_free) begin
+                            result_tvalid <= 1'b0;
+                        end
                     end else if (out_free) begin
                         result_tvalid <= stage_valid;
 

@@ -51,6 +51,7 @@ module salzburg_de #(
     wire                  apb_rst_n;
     wire                  core_pclk_rst_n;
     wire                  core_ready;
+    wire                  bridge_reset_seen;
 
     // APB request and answer
     wire                  request;
@@ -156,6 +157,8 @@ module salzburg_de #(
         .pclk(pclk),
         .rst_n(apb_rst_n),
         .core_ready(core_ready),
+        .core_rst_n(core_pclk_rst_n),
+        .reset_seen(bridge_reset_seen),
         .apb_addr(apb_addr),
         .apb_sel(apb_sel),
         .apb_enable(apb_enable),
@@ -181,6 +184,7 @@ module salzburg_de #(
     ) u_control_registers (
         .clk(clk),
         .rst_n(core_rst_n),
+        .bridge_reset_seen(bridge_reset_seen),
         .request(request),
         .request_addr(request_addr),
         .request_wdata(request_wdata),

@@ -36,8 +36,8 @@ load_ff = 20
 # clocking and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_control_registers.acknowledge", "u_control_registers.idle"]
-reason = "request, acknowledge and core-idle levels of the four-phase handshake, each through a two-flop sync_cell"
+from = ["u_apb_bridge.request", "u_control_registers.acknowledge", "u_control_registers.idle", "u_apb_bridge.reset_seen"]
+reason = "request, acknowledge and core-idle levels of the four-phase handshake, and the bridge's flag that it has seen the core reset, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
@@ -49,7 +49,7 @@ reason = "held stable while the request level is high; the core copies them only
 scheme = "qualified"
 from = ["u_control_registers.answer_data", "u_control_registers.answer_error"]
 to = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr"]
-reason = "held stable while the acknowledge level is high; the bridge takes them only on the synchronized acknowledge"
+reason = "written only in DECODE, EXECUTE and TAP, before acknowledge rises, and without reset, so a core reset leaves them as they were; the bridge takes them only on the synchronized acknowledge, and the core holds them in WAIT_LOW until it has seen that the bridge saw the reset, after which the bridge no longer takes them"
 
 [[crossing]]
 scheme = "reset"
