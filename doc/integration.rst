@@ -127,11 +127,12 @@ BIST
 
 The nine SRAMs are tested through the BIST port on `clk`, with the chip's
 memory test controller driving `bist_*`. `bist_select` picks the SRAM
-(3e, 3e + 1 and 3e + 2 for engine e's reference, frame and tap banks), one
-access can start every cycle from the eighth cycle after `bist_enable`
-rises, and read data appears after the fourth rising edge (interface
-description, section SRAM BIST port). BIST stops the engines and drops the
-windows in flight; after it the taps must be loaded again. In the ECO
+(3e, 3e + 1 and 3e + 2 for engine e's reference, frame and tap banks), and
+one access can start every cycle. An access sampled at the ninth or a later
+rising edge of `clk` at which `bist_enable` is high is performed, earlier
+ones are ignored, and read data appears after the fourth rising edge
+(interface description, section SRAM BIST port). BIST stops the engines and
+drops the windows in flight; after it the taps must be loaded again. In the ECO
 revision the previous-sign flops are neither cleared nor loaded by BIST,
 and no result can see them.
 

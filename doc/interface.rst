@@ -69,8 +69,9 @@ A transfer takes place on a rising edge of `clk` with `sample_tvalid` and
 
 * `rst_n` is asserted or its synchronizer has not yet released the core,
 * the tap banks are marked for reload (`STATUS.taps_reload` = 1),
-* BIST is requested or active: from the second rising edge after `bist_enable`
-  rises, until 8 cycles after it falls,
+* BIST is requested or active, from just after E2 until the functional logic
+  resumes (E1 and E2 are the first two rising edges of `clk` that sample
+  `bist_enable` high, and a beat can still be taken at both),
 * the engine or engines that must take the next samples have no room.
 
 Lines
@@ -95,8 +96,18 @@ lines meant for it are not searched against an older one.
 Note that the tail of a line cut by a core reset is therefore dropped.
 
 A well-formed tracking line that arrives while no valid reference exists
-(after a core reset, after BIST, or after a dropped reference) is consumed,
-produces no results, takes no line tag and sets `STATUS.no_reference`.
+(after a core reset, after BIST, or after a dropped reference) is consumed
+without results. It takes no line tag, does not advance the dealing turn and
+sets `STATUS.no_reference`.
+
+A line whose last beat is taken at or before E2 of BIST entry is counted as
+it ended. A well-formed tracking line takes its tag and counts in
+`LINES[15:0]`, or sets `STATUS.no_reference` if it has no valid reference,
+and a malformed line sets `STATUS.line_error` and counts in `LINES[31:16]`.
+Its results that have not reached the result port are lost with the windows
+in flight. A line whose last beat has not been taken by E2 is cut by BIST
+entry. It ends with the last beat taken by E2 and is dropped without a count,
+and its tail after BIST is a new, malformed line.
 
 Result stream
 -------------
@@ -132,10 +143,16 @@ An access ends with `apb_slverr` = 1 and no effect when:
 
 * the address is not in the table below, or `apb_addr[1:0]` is not 0,
 * it writes a read-only register,
-* the core is in reset, or its reset has not been seen released on `pclk`,
+* it begins (`apb_sel` sampled high) while the core is in reset, or before
+  the fifth rising edge of `pclk` after `rst_n` rises,
 * it accesses `TAP_LO` or `TAP_HI` while BIST is requested or active.
 
-A read that ends with an error returns 0.
+A `TAP_HI` write under way when `bist_enable` rises either completes in every
+engine, or ends with `apb_slverr` after its word has been written into none,
+some or all of the tap banks, with `TAP_HI` and `TAP_ADDR` left as they
+were. BIST exit marks the taps for reload in either case. An access in flight
+at a core reset is described under Resets. A read that ends with an error
+returns 0.
 
 Between accesses `apb_slverr` is 0 and `apb_rdata` keeps the value it had
 when the last access ended. In an access that ends without an error, both
@@ -165,6 +182,9 @@ Offset   Name          Access  Reset    Fields
 Note 1: `ID` reads 0x5DE0_01NN in the base revision and 0x5DE0_02NN in the
 ECO revision, with NN = `ENGINES`.
 
+Bits outside a register's fields read 0 and ignore writes. Both counts of
+`LINES` wrap from 65535 to 0.
+
 `STATUS` fields:
 
 =====  ==============  ======  ==================================================
@@ -181,6 +201,14 @@ Bit    Name            Access  Meaning
 
 Writing 1 to a RW1C bit clears it. If the same cycle also sets the bit, it
 stays set.
+
+`LINES` counts a line at the second rising edge of `clk` after the edge that
+takes its last beat, and `STATUS.line_error` or `STATUS.no_reference` is set
+at the third, provided that the engines that receive the line take that beat
+from the ingest at the next edge. A line that no engine receives is shown one
+edge sooner. A last beat that waits for room in an engine's write buffer
+delays both by as many cycles as it waits. When no line follows,
+`STATUS.busy` is 0 from the edge that takes the last result beat.
 
 Configuration registers (`THETA` to `FLOOR`) are read by the engines at the
 start of every pass. Software should change them only while `STATUS.busy` is
@@ -199,9 +227,10 @@ Writing the word of phase 63 clears `STATUS.taps_reload`, so phases are
 loaded in ascending order, 0 to 63.
 
 A read of `TAP_LO` reads the word at phase `TAP_ADDR[5:0]` from the tap bank
-of engine `TAP_ADDR[10:8]`, returns its low half and keeps its high half. A
-read of `TAP_HI` returns the kept high half and increments `TAP_ADDR[5:0]`.
-An engine number of `ENGINES` or more reads engine 0.
+of engine `TAP_ADDR[10:8]`, loads it into `TAP_LO` and `TAP_HI`, and returns
+its low half. A read of `TAP_HI` returns `TAP_HI`, the value last written to
+it or loaded by a `TAP_LO` read (0 after reset), and increments
+`TAP_ADDR[5:0]`. An engine number of `ENGINES` or more reads engine 0.
 
 A tap bank access from APB waits for a cycle in which the engine does not
 read its tap bank. An engine reads its tap bank once a pass, so the wait is
@@ -211,17 +240,19 @@ their clock gate opens for a pending tap write.
 SRAM BIST port
 --------------
 
-`bist_enable` requests BIST. The block stops every engine, drops the windows
-in flight, closes any result line that has begun on the result port (see
-below), keeps every SRAM enable low for at least one cycle, and only then
-raises the macros' BIST enable. BIST accesses presented 8 or more cycles after
-`bist_enable` rises are performed. Earlier ones are ignored.
+`bist_enable` is a level that requests BIST. If it is high when the core
+leaves reset, BIST begins as if it had risen then. The block stops every
+engine, drops the windows in flight, closes any result line that has begun on
+the result port (see below), keeps every SRAM enable low for at least one
+cycle, and only then raises the macros' BIST enable. An access sampled at the
+ninth or a later rising edge at which `bist_enable` is high (E9 on) is
+performed. Earlier ones are ignored.
 
 In BIST, a rising edge with `bist_write` = 1 writes `bist_wdata` under
 `bist_mask` at `bist_addr` of SRAM `bist_select`, and a rising edge with
 `bist_read` = 1 reads it. `bist_read` takes precedence over `bist_write` when
-both are high. When `bist_read` is sampled high at rising edge E0, the word
-read appears on `bist_rdata` just after edge E3 (the fourth edge counting E0)
+both are high. When `bist_read` is sampled high at rising edge R0, the word
+read appears on `bist_rdata` just after edge R3 (the fourth edge counting R0)
 and holds until the next read data replaces it. One access can start every cycle.
 
 =============  ==================  ============================
@@ -239,18 +270,20 @@ BIST does not reset the line tag or `LINES`: tags continue after BIST, while
 the dealing order starts again at engine 0.
 
 When `bist_enable` falls, BIST accesses stop at once, the macros' BIST enable
-falls with a quiet cycle on each side, and after 8 cycles the functional logic
-resumes. Every line and reference half is then invalid, as after a core reset,
-and `STATUS.taps_reload` is set.
+falls with a quiet cycle on each side, and `STATUS.taps_reload` is set within
+three cycles. `bist_active` stays 1 until the open line is closed and the
+functional logic resumes, 8 cycles after the fall at the earliest. Every line
+and reference half is then invalid, as after a core reset.
 
 Closing a result line on BIST entry: a beat that is waiting on the result port
-when `bist_enable` rises stays until it is taken. If the line being sent has
-not reached its window 7, the remaining windows are sent as closing beats
-(lag 0, passes 0, converged 0, low 0, the line's tag and their window numbers),
-the last with `result_tlast`. Then every result buffer and the dealing order
-are cleared. Only the receiver's `result_tready` can delay this, and
-`bist_enable` may be lowered before it ends: the functional logic resumes only
-after the line has been closed.
+when `bist_enable` rises stays until it is taken, and a result loaded onto the
+port at E1 is still sent as a result. If the line being sent has not reached
+its window 7, closing beats follow from the next window (lag 0, passes 0,
+converged 0, low 0, the line's tag and their window numbers), the last with
+`result_tlast`. Then every result buffer and the dealing order are cleared.
+Only the receiver's `result_tready` can delay this, and `bist_enable` may be
+lowered before it ends: the functional logic resumes only after the line has
+been closed.
 
 Pass-through
 ------------
@@ -275,8 +308,10 @@ Reset          Effect
                lost, the line tag and `LINES` return to 0, the configuration
                registers return to their reset values, and the taps are lost
                (`STATUS.taps_reload` = 1). An APB access in flight ends with
-               `apb_slverr` = 1 and has no effect. The pass-through is not
-               affected.
+               `apb_slverr` = 1, but one that ends within three `pclk`
+               cycles of the assertion may end without the error, with its
+               read data from before the reset. A write is then undone by
+               the reset. The pass-through is not affected.
 `preset_n`     The APB bridge returns to idle. An APB access in flight is
                abandoned by the master. If the core had already taken it,
                the core finishes it, and the bridge takes no new access
@@ -303,7 +338,15 @@ new reference line and engines still       the line waits until no undone tracki
 on the older reference half                uses that half
 BIST request and traffic                   BIST wins: engines stop, windows in flight are
                                            dropped, the open result line is closed
-APB access and core reset                  the access ends with `apb_slverr` and no effect
+BIST request and APB `TAP_HI` write        the write completes in every engine, or ends
+                                           with `apb_slverr` with its word in none, some
+                                           or all tap banks, and BIST exit marks the taps
+                                           for reload
+APB access and core reset                  the access ends with `apb_slverr`, except that
+                                           one ending within three `pclk` cycles of the
+                                           assertion may end without it, with read data
+                                           from before the reset, and the reset undoes
+                                           any write
 results of several engines                 in dealing order, whatever the finishing order
 malformed line                             dropped, `STATUS.line_error` set
 tracking line with no reference            consumed, no result, `STATUS.no_reference` set

@@ -181,7 +181,10 @@ two-stage correlator multiply. The RTL asserts that no window takes more than
 
 A window of four passes takes 152 cycles, so `ENGINES` engines give one
 estimate every 160 / `ENGINES` cycles or better in a sustained workload in
-which every window takes four passes.
+which every window takes four passes and each reference line is followed by
+at least `ENGINES` tracking lines. A reference line waits for its bank half
+until the tracking lines on the older reference are done, so with fewer
+tracking lines to a reference some engines stand idle.
 
 **CORDIC in one cycle budget.** One 20-bit iteration maps to about 3.2 ns
 of logic at the slow corner, two chained ones to about 6.1 ns, against about
@@ -224,13 +227,30 @@ performs the access and raises an acknowledge level that crosses back
 through a `sync_cell`. The `pclk` holding registers have no reset.
 
 `rst_n` is synchronized to `clk` by a `reset_sync`, and also to `pclk` by a
-second `reset_sync` whose output passes through a `sync_cell` on `pclk`
-before any bridge logic reads it, so that every bridge register sees the
-core reset on the same `pclk` edge. A core reset, however short, holds that
-indication for at least two `pclk` cycles. While it is set, the bridge ends
-every access with `apb_slverr`. After its own reset the core accepts a
-request only once it has seen the request low, so an access already
-answered with `apb_slverr` is never performed late.
+second `reset_sync` whose output passes through a `sync_cell` on `pclk` before
+any bridge logic reads it, so that every bridge register sees the core reset
+on the same `pclk` edge. A core reset, however short, holds that indication
+for at least two `pclk` cycles. While it is set, the bridge ends every access
+with `apb_slverr`. A flag of the bridge (`reset_seen`) is cleared by the core
+reset on `pclk` and set at the first `pclk` edge after it at which the bridge
+still sees the indication, by which edge the bridge has ended every access
+that it started before the reset. After its own reset the core takes no
+request until that flag has reached it through a `sync_cell` and one more
+flop. The request crosses one flop fewer, so the core then sees the request
+already cleared, and no access that the bridge started before it saw the
+reset is performed after it. The core's answer fields have no reset. An access that the
+bridge ends on the two `pclk` edges before it sees the reset therefore returns
+the core's answer from before the reset.
+
+The indication clears at the fourth `pclk` edge after `rst_n` rises (two
+edges in each synchronizer), so the bridge performs an access that it starts
+at the fifth edge or later. The flag rises at the third edge. The core takes
+it in over three `clk` edges, leaves its wait at the fourth and shows itself
+idle at the fifth, at most 31.25 ns after the third `pclk` edge (37.5 ns if
+a synchronizer takes an extra edge), and so before the fifth, which comes
+40 ns after the third. The bridge starts the first access once it has seen
+the core idle, at the seventh `pclk` edge, or the eighth if that synchronizer
+takes an extra edge.
 
 The pass-through stages have no reset. Clock gates (`sg13g2_slgcp_1`,
 opened by `test_mode`) gate each engine while it is idle with no pending
@@ -246,10 +266,13 @@ bridge's own state and the pass-through running. A reset of `preset_n` alone
 returns the APB bridge to idle and leaves the core, its registers, lines and
 results untouched. No port accepts a transfer while the logic behind it is in
 reset: `sample_tready` and `result_tvalid` are low from the assertion of
-`rst_n` until two `clk` edges after its release, and every APB access made
-while the core is in reset, or before the bridge has seen its release, ends
-with `apb_slverr` and no effect. The interface description gives the outcome
-of each reset at every port.
+`rst_n` until two `clk` edges after its release, and every APB access that
+begins while the core is in reset, or before the fifth rising edge of `pclk`
+after its release, ends with `apb_slverr` and no effect. An access in flight
+at the assertion also ends with `apb_slverr`, but one that ends within three
+`pclk` cycles of the assertion may end without the error, with its read data
+from before the reset. A write is then undone by the reset. The interface
+description gives the outcome of each reset at every port.
 
 Floorplan
 ---------
