@@ -285,6 +285,13 @@ module salzburg_de_tb;
         apb_previous_rdata = apb_rdata;
     end
 
+    realtime apb_end_time = 0.0;
+
+    always @(posedge pclk) begin
+        if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready === 1'b1)
+            apb_end_time = $realtime;
+    end
+
     // sample source
     logic [67:0] source_beats [0:MAX_BEATS-1];
     int source_next = 0;
@@ -301,6 +308,13 @@ module salzburg_de_tb;
             fail($sformatf("sample_tready is %b %s", sample_tready, blocked_reason));
         if (sample_taken)
             source_next++;
+    end
+
+    int last_beat_cycle = 0;
+
+    always @(posedge clk) begin
+        if (sample_tvalid && sample_tready === 1'b1 && sample_tlast)
+            last_beat_cycle = cycle + 1;
     end
 
     // a beat once presented is held until it is taken
@@ -350,7 +364,44 @@ module salzburg_de_tb;
     bit check_blanked = 1'b0;
     logic [15:0] previous_lag = '0;
 
+    // the line under watch at BIST entry, checked beat by beat for its windows and tag
+    bit line_watched = 1'b0;
+    string line_name = "";
+    int line_tag = 0;
+    logic [32:0] line_beats [$];
+
+    function automatic string line_windows();
+        string text;
+        text = "";
+        foreach (line_beats[index]) begin
+            text = {text, $sformatf(" %0d", line_beats[index][18:16])};
+            if (line_beats[index][21:19] == 3'd0)
+                text = {text, "c"};
+            if (line_beats[index][32])
+                text = {text, "l"};
+        end
+        return text;
+    endfunction
+
+    task automatic watch_line_beat(input logic [31:0] beat, input logic last);
+        int index;
+        index = line_beats.size();
+        if (index >= 8)
+            fail($sformatf("%s: %s taken after windows%s, a line has eight results", line_name, describe(beat),
+                           line_windows()));
+        else if (beat[18:16] != index[2:0])
+            fail($sformatf("%s: window %0d taken after windows%s, expected window %0d", line_name, beat[18:16],
+                           line_windows(), index));
+        else if (last !== (index == 7))
+            fail($sformatf("%s: result_tlast is %b on window %0d", line_name, last, index));
+        else if (beat[31:24] != line_tag[7:0])
+            fail($sformatf("%s: window %0d has tag %0d, expected %0d", line_name, index, beat[31:24], line_tag));
+        line_beats.push_back({last, beat});
+    endtask
+
     task automatic take_result(input logic [31:0] beat, input logic last);
+        if (line_watched)
+            watch_line_beat(beat, last);
         if (received_total >= expected_total)
             fail($sformatf("unexpected result %s", describe(beat)));
         else if (beat !== expected_results[received_total])
@@ -972,6 +1023,78 @@ module salzburg_de_tb;
         expect_status(32'h1, "after a short core reset");
     endtask
 
+    // an APB access whose setup phase begins at pclk edge S, with a core reset of low_ns asserted offset_ns from S
+    task automatic access_across_reset(input bit write, input logic [11:0] address, input real offset_ns,
+                                       input real low_ns, output logic [31:0] read_data, output bit error,
+                                       output real ended_after_ns);
+        realtime setup_edge;
+        realtime asserted;
+        bit ended;
+        @(posedge pclk);
+        setup_edge = $realtime + 3 * PCLK_PERIOD;
+        asserted = setup_edge + offset_ns;
+        fork
+            begin
+                repeat (2) @(posedge pclk);
+                apb_transfer(write, address, 32'h0000_1234, 1'b0, read_data, error, ended);
+            end
+            begin
+                #(asserted - $realtime);
+                begin_core_reset();
+                #(low_ns);
+                rst_n = 1'b1;
+            end
+        join
+        if (!ended)
+            fail($sformatf("APB %s of %03h with a core reset %0.2f ns from its setup edge never ended",
+                           access_kind(write), address, offset_ns));
+        ended_after_ns = apb_end_time - asserted;
+        wait_apb_ready_after_reset();
+    endtask
+
+    // a write refused with apb_slverr must not be performed once the core is out of reset, and one that ends
+    // without the error must end within three pclk cycles of the assertion and is then undone by the reset
+    task automatic short_reset_near_write(input logic [11:0] address, input logic [11:0] check_address,
+                                          input real offset_ns);
+        logic [31:0] value;
+        bit error;
+        real ended_after_ns;
+        string what;
+        string outcome;
+        what = $sformatf("write of %03h with a 3-cycle core reset %0.2f ns from its setup edge", address, offset_ns);
+        access_across_reset(1'b1, address, offset_ns, 3.0 * period_ns, value, error, ended_after_ns);
+        outcome = "without an error";
+        if (error)
+            outcome = "with apb_slverr";
+        if (!error && ended_after_ns > 3.0 * PCLK_PERIOD)
+            fail($sformatf("%s ended without apb_slverr %0.2f ns after the assertion", what, ended_after_ns));
+        read_register(check_address, value);
+        if (value !== 32'h0)
+            fail($sformatf("%s ended %s and took effect after the reset: %03h reads %08h, not its reset value 0",
+                           what, outcome, check_address, value));
+    endtask
+
+    // a read ends with apb_slverr and 0, or without the error and the register, within three pclk cycles of the
+    // assertion. An unmapped read always ends with apb_slverr.
+    task automatic core_reset_during_read(input logic [11:0] address, input real offset_ns, input int low_cycles);
+        logic [31:0] value;
+        logic [31:0] expected;
+        bit error;
+        real ended_after_ns;
+        string what;
+        what = $sformatf("read of %03h with a core reset %0.2f ns after its setup edge", address, offset_ns);
+        expected = {24'h5DE001, engines[7:0]};
+        access_across_reset(1'b0, address, offset_ns, low_cycles * period_ns, value, error, ended_after_ns);
+        if (address != ID_ADDRESS && !error)
+            fail($sformatf("%s ended without apb_slverr on an unmapped address, read data %08h", what, value));
+        else if (error && value !== 32'h0)
+            fail($sformatf("%s ended with apb_slverr and read data %08h, not 0", what, value));
+        else if (!error && value !== expected)
+            fail($sformatf("%s ended without apb_slverr and read data %08h, not ID's %08h", what, value, expected));
+        else if (!error && ended_after_ns > 3.0 * PCLK_PERIOD)
+            fail($sformatf("%s ended without apb_slverr %0.2f ns after the assertion", what, ended_after_ns));
+    endtask
+
     task automatic run_resets();
         logic [31:0] value;
         bit error;
@@ -1042,6 +1165,21 @@ module salzburg_de_tb;
         // short core resets during APB writes
         core_reset_during_write(3.0);
         core_reset_during_write(27.0);
+
+        // three-cycle core resets from two pclk cycles before a write's setup edge to just after its access phase
+        for (real offset = -39.0; offset <= 26.0; offset += 1.25) begin
+            short_reset_near_write(THETA_ADDRESS, THETA_ADDRESS, offset);
+            short_reset_near_write(GAIN_ADDRESS, GAIN_ADDRESS, offset);
+            short_reset_near_write(TAP_HI_ADDRESS, TAP_ADDR_ADDRESS, offset);
+        end
+
+        // core resets after the core has answered a read and before the bridge ends it
+        for (int step = 0; step < 33; step++) begin
+            core_reset_during_read(ID_ADDRESS, 40.0 + 2.5 * step, 12 + step % 9);
+            core_reset_during_read(12'h01C, 40.0 + 2.5 * step, 12 + (step + 4) % 9);
+        end
+        read_identity();
+        expect_status(32'h1, "after core resets around APB accesses");
     endtask
 
     task automatic run_backpressure();
@@ -1231,6 +1369,202 @@ module salzburg_de_tb;
         $display("bist: %0d writes and %0d reads checked over %0d SRAMs", bist_writes, bist_reads, 3 * engines);
     endtask
 
+    task automatic leave_bist();
+        bist_enable = 1'b0;
+        next_cycle();
+        blocked_reason = "after BIST exit, with the taps not yet reloaded";
+        wait_cycles(20);
+    endtask
+
+    function automatic string edge_name(input int offset);
+        if (offset == 0)
+            return "at E1";
+        if (offset == 1)
+            return "at E2";
+        if (offset == -1)
+            return "1 edge before E1";
+        if (offset > 1)
+            return $sformatf("%0d edges after E1", offset);
+        return $sformatf("%0d edges before E1", -offset);
+    endfunction
+
+    // cycles from the last sample beat of a line to the load of each of its results onto the port
+    int result_delay [0:7];
+
+    // the workload's reference line and first tracking line, whose eight results are watched
+    task automatic stream_watched_line(input int tag, input string name);
+        line_name = name;
+        line_tag = tag;
+        line_beats.delete();
+        line_watched = 1'b1;
+        stream_case(tag, 2);
+    endtask
+
+    task automatic end_watched_line();
+        if (line_beats.size() != 8)
+            fail($sformatf("%s: %0d results taken, windows%s", line_name, line_beats.size(), line_windows()));
+        line_watched = 1'b0;
+    endtask
+
+    task automatic measure_result_delays(input int tag);
+        bit seen [0:7];
+        int count;
+        int waited;
+        foreach (seen[window])
+            seen[window] = 1'b0;
+        stream_watched_line(tag, "line timed for BIST entry");
+        wait_source(2000);
+        count = 0;
+        waited = 0;
+        while (count < 8 && waited < 3000) begin
+            next_cycle();
+            waited++;
+            if (result_tvalid === 1'b1 && !seen[result_tdata[18:16]]) begin
+                seen[result_tdata[18:16]] = 1'b1;
+                result_delay[result_tdata[18:16]] = cycle - last_beat_cycle;
+                count++;
+            end
+        end
+        wait_all_results(2000);
+        end_watched_line();
+        $display("bist: results loaded %0d to %0d cycles after the line's last beat", result_delay[0], result_delay[7]);
+    endtask
+
+    // the result of one window loaded at E1, the first edge that samples bist_enable high, and taken at E2. With
+    // held_cycles above 0 it is loaded that many cycles before E1 and waits with result_tready low until E2.
+    task automatic result_at_bist_entry(input int window, input int held_cycles, input int tag);
+        int first;
+        int first_edge;
+        first = expected_total;
+        if (held_cycles == 0)
+            stream_watched_line(tag, $sformatf("BIST entry with window %0d loaded at E1 and taken at E2", window));
+        else
+            stream_watched_line(tag, $sformatf("BIST entry with window %0d loaded %s and taken at E2", window,
+                                               edge_name(-held_cycles)));
+        for (int later = window + 1; later < 8; later++)
+            expected_results[first + later] = {tag[7:0], 5'b00000, later[2:0], 16'h0};
+        wait_source(2000);
+        first_edge = last_beat_cycle + result_delay[window] + held_cycles;
+        if (held_cycles > 0)
+            ready_mode = READY_MANUAL;
+        while (cycle < first_edge - 1) begin
+            next_cycle();
+            if (held_cycles > 0 && cycle == first_edge - held_cycles - 1)
+                result_tready = 1'b0;
+        end
+        if (result_tvalid !== (held_cycles > 0))
+            fail($sformatf("%s: result_tvalid is %b just before E1", line_name, result_tvalid));
+
+        bist_enable = 1'b1;
+        next_cycle();
+        if (result_tvalid !== 1'b1 || result_tdata[18:16] != window)
+            fail($sformatf("%s: the result port shows %s at E1, result_tvalid %b", line_name, describe(result_tdata),
+                           result_tvalid));
+        // a beat loaded with the request may already be its window's closing beat
+        if (held_cycles == 0 && result_tdata === {tag[7:0], 5'b00000, window[2:0], 16'h0})
+            expected_results[first + window] = result_tdata;
+        result_tready = 1'b1;
+        next_cycle();
+        sample_blocked = 1'b1;
+        blocked_reason = "from the second edge after bist_enable rose";
+        ready_mode = READY_ALWAYS;
+        wait_all_results(2000);
+        end_watched_line();
+        leave_bist();
+        load_taps();
+    endtask
+
+    // a line whose last beat is taken offset edges from E1: a tracking line after a reference line (kind 0), a
+    // tracking line cut short after a reference line (kind 1) or alone (kind 2), or a reference line cut short
+    // (kind 3)
+    task automatic line_end_at_bist_entry(input int kind, input int length, input int offset);
+        logic [31:0] lines_before;
+        logic [31:0] lines_after;
+        logic [31:0] expected;
+        logic [31:0] status;
+        string what;
+        int beats;
+        int first_beat;
+        int first_edge;
+        int waited;
+        case (kind)
+            0: begin
+                what = "tracking line after a reference line";
+                beats = 128;
+                first_beat = 0;
+            end
+            1: begin
+                what = $sformatf("malformed tracking line of %0d beats after a reference line", length);
+                beats = 64 + length;
+                first_beat = 0;
+            end
+            2: begin
+                what = $sformatf("malformed tracking line of %0d beats", length);
+                beats = length;
+                first_beat = 64;
+            end
+            default: begin
+                what = $sformatf("malformed reference line of %0d beats", length);
+                beats = length;
+                first_beat = 0;
+            end
+        endcase
+        for (int beat = 0; beat < beats; beat++)
+            source_beats[beat] = case_beats[first_beat + beat];
+        source_beats[beats - 1][64] = 1'b1;
+        read_register(LINES_ADDRESS, lines_before);
+
+        // a reference line is written to every engine and can stall on their write buffers, so its last beat is
+        // held back until the buffers have drained. Other lines go at full rate to the end.
+        source_limit = kind == 3 && offset >= 0 ? beats - 1 : MAX_BEATS;
+        source_next = 0;
+        source_end = beats;
+        waited = 0;
+        if (offset < 0) begin
+            wait_source(2000);
+            wait_cycles(-offset - 1);
+        end else if (kind == 3) begin
+            while (source_next < source_limit && waited < 2000) begin
+                next_cycle();
+                waited++;
+            end
+            wait_cycles(12);
+        end else begin
+            while (source_end - source_next > 1 + offset && waited < 2000) begin
+                next_cycle();
+                waited++;
+            end
+        end
+        first_edge = cycle + 1;
+        bist_enable = 1'b1;
+        if (offset == 0)
+            source_limit = MAX_BEATS;
+        next_cycle();
+        source_limit = MAX_BEATS;
+        next_cycle();
+        sample_blocked = 1'b1;
+        blocked_reason = "from the second edge after bist_enable rose";
+        wait_cycles(10);
+        if (source_next != beats || last_beat_cycle - first_edge != offset) begin
+            fail($sformatf("%s meant to end %s: %0d of %0d beats taken, the last %s", what, edge_name(offset),
+                           source_next, beats, edge_name(last_beat_cycle - first_edge)));
+            source_end = source_next;
+        end
+        leave_bist();
+
+        expected = kind == 0 ? lines_before + 32'h1 : lines_before + 32'h1_0000;
+        read_register(LINES_ADDRESS, lines_after);
+        if (lines_after !== expected)
+            fail($sformatf("%s ending %s was not counted: LINES went from %08h to %08h, expected %08h", what,
+                           edge_name(offset), lines_before, lines_after, expected));
+        read_register(STATUS_ADDRESS, status);
+        if (status[LINE_ERROR] !== (kind != 0))
+            fail($sformatf("%s ending %s: STATUS reads %08h, line_error %0d expected", what, edge_name(offset),
+                           status, kind != 0));
+        write_register(STATUS_ADDRESS, 32'h6);
+        load_taps();
+    endtask
+
     task automatic run_bist();
         logic [31:0] value;
         logic [31:0] low;
@@ -1239,6 +1573,8 @@ module salzburg_de_tb;
         logic [31:0] tag_offset;
         int waited;
         int kept;
+        int closing_windows [0:4] = '{0, 3, 7, 3, 7};
+        int held [0:4] = '{0, 0, 0, 1, 3};
         load_tap_file();
         prepare("workload");
 
@@ -1343,6 +1679,36 @@ module salzburg_de_tb;
         stream_case(tag_offset, 0);
         wait_source(5000);
         wait_all_results(10000);
+
+        // a result loaded onto the port as BIST is requested is sent once
+        read_register(LINES_ADDRESS, value);
+        tag_offset = value[15:0];
+        load_case("workload");
+        configure();
+        measure_result_delays(tag_offset);
+        tag_offset++;
+        foreach (closing_windows[trial]) begin
+            result_at_bist_entry(closing_windows[trial], held[trial], tag_offset);
+            tag_offset++;
+        end
+
+        // lines that end just before BIST entry or at its first two edges still count
+        for (int offset = -6; offset <= 1; offset++) begin
+            line_end_at_bist_entry(0, 64, offset);
+            tag_offset++;
+            line_end_at_bist_entry(1, 34, offset);
+            line_end_at_bist_entry(2, 34, offset);
+            for (int length = 16; length < 19; length++)
+                line_end_at_bist_entry(3, length, offset);
+        end
+        stream_watched_line(tag_offset, "first tracking line after lines that ended at BIST entry");
+        wait_source(2000);
+        wait_all_results(2000);
+        end_watched_line();
+        read_register(LINES_ADDRESS, value);
+        if (value[15:0] != tag_offset + 1)
+            fail($sformatf("LINES reads %08h after lines that ended at BIST entry, %0d tracking lines accepted", value,
+                           tag_offset + 1));
     endtask
 
     task automatic run_apb();
@@ -1504,7 +1870,7 @@ module salzburg_de_tb;
             "backpressure": watchdog_us = 400.0;
             "malformed": watchdog_us = 200.0;
             "taps": watchdog_us = 200.0;
-            "bist": watchdog_us = 300.0;
+            "bist": watchdog_us = 2000.0;
             "apb": watchdog_us = 100.0;
             "pass": watchdog_us = 50.0;
             default: watchdog_us = 10.0;
