@@ -17,7 +17,7 @@
  Every run also checks the pass-through delay on random traffic, the
  AXI4-Stream rules on the result port, quiet stream outputs during a core
  reset, and the APB response outside the edge that completes an access.
-@@ -34,6 +36,7 @@
+@@ -37,6 +39,7 @@
  `apb`           reset values, field widths, refused accesses with no effect (also
                  right after an accepted one), RW1C bits
  `pass`          pass-through through core resets
@@ -25,7 +25,7 @@
  ==============  ==============================================================
  
  Dealing turn
-@@ -115,3 +118,17 @@
+@@ -152,3 +155,17 @@
    that interpolated and reference samples arrive together fails on it in an
    ordinary simulation, but the mutants check of the sign-off simulates the RTL
    without assertions.
@@ -45,7 +45,7 @@
 +  with a phase near half a turn tells the two apart; no case has one.
 --- a/tb/salzburg_de_tb.sv
 +++ b/tb/salzburg_de_tb.sv
-@@ -566,8 +566,8 @@
+@@ -617,8 +617,8 @@
      task automatic read_identity();
          logic [31:0] value;
          read_register(ID_ADDRESS, value);
@@ -56,7 +56,7 @@
          if (engines == 0) begin
              engines = value[7:0];
              $display("ID %08h: %0d engines", value, engines);
-@@ -918,6 +918,28 @@
+@@ -969,6 +969,28 @@
          expect_status(32'h0, "after the faint case");
      endtask
  
@@ -85,7 +85,7 @@
      // abandons an APB write when preset_n falls offset_ns into its access phase, then reads ID at once after
      task automatic apb_reset_during_access(input real offset_ns);
          logic [31:0] value;
-@@ -939,7 +961,7 @@
+@@ -990,7 +1012,7 @@
          #3.0;
          preset_n = 1'b1;
          apb_transfer(1'b0, ID_ADDRESS, 32'h0, 1'b1, value, error, ended);
@@ -94,15 +94,15 @@
              fail($sformatf("ID read in the first pclk cycle after preset_n gave %08h, apb_slverr %b", value, error));
          read_register(TAP_ADDR_ADDRESS, value);
          if (value !== previous && value !== 32'h0000_0215)
-@@ -1507,6 +1529,7 @@
-             "bist": watchdog_us = 300.0;
+@@ -1873,6 +1895,7 @@
+             "bist": watchdog_us = 2000.0;
              "apb": watchdog_us = 100.0;
              "pass": watchdog_us = 50.0;
 +            "damping": watchdog_us = 100.0;
              default: watchdog_us = 10.0;
          endcase
          $timeformat(-9, 2, " ns", 12);
-@@ -1526,6 +1549,7 @@
+@@ -1892,6 +1915,7 @@
              "bist": run_bist();
              "apb": run_apb();
              "pass": run_pass();
