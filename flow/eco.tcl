@@ -302,11 +302,15 @@ for {set engine 0} {$engine < $engines} {incr engine} {
                 continue
             }
             set inst [$iterm getInst]
+            # a hold buffer of the scan path stays on the register's output;
+            # one that also feeds logic would take the scan path along
             if {[is_buffer $inst]} {
-                foreach far [loads [pin_net $inst X]] {
-                    if {[[$far getMTerm] getName] eq "SCD"} {
-                        error "step bit $bit reaches a scan input through [$inst getName]"
-                    }
+                set far_pins [lmap far [loads [pin_net $inst X]] {[$far getMTerm] getName}]
+                if {[lsearch -exact -not $far_pins SCD] < 0} {
+                    continue
+                }
+                if {"SCD" in $far_pins} {
+                    error "step bit $bit reaches a scan input through [$inst getName]"
                 }
             }
             lappend functional $iterm
@@ -425,8 +429,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 
 # identity revision 2: answer bits 8 and 9 of an ID read
 set control u_control_registers
-set answer8 [register "$control.answer_data\[8\]\$_DFFE_PP0P_"]
-set answer9 [register "$control.answer_data\[9\]\$_DFFE_PP0P_"]
+set answer8 [register "$control.answer_data\[8\]\$_DFFE_PP_"]
+set answer9 [register "$control.answer_data\[9\]\$_DFFE_PP_"]
 set anchor [centre $answer8]
 incr removed_fill [clear_fill $anchor $::env(ECO_FILL_REACH)]
 set address {}

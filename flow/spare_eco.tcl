@@ -342,8 +342,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 
 # identity revision 2: answer bits 8 and 9 of an ID read
 set control u_control_registers
-set answer8 [register "$control.answer_data\[8\]\$_DFFE_PP0P_"]
-set answer9 [register "$control.answer_data\[9\]\$_DFFE_PP0P_"]
+set answer8 [register "$control.answer_data\[8\]\$_DFFE_PP_"]
+set answer9 [register "$control.answer_data\[9\]\$_DFFE_PP_"]
 set anchor [centre $answer8]
 set address {}
 for {set bit 2} {$bit < 12} {incr bit} {

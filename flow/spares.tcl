@@ -149,8 +149,8 @@ proc add_spare_islands {} {
     set ingest [spare_instance "u_ingest.sample_tready\$_DFF_PP0_"]
     set merge [spare_instance "u_result_merge.res_clear\$_DFF_PP0_"]
     set control [spare_instance "u_control_registers.line_error_flag\$_DFF_PP0_"]
-    set answer [list [spare_instance "u_control_registers.answer_data\[8\]\$_DFFE_PP0P_"] \
-        [spare_instance "u_control_registers.answer_data\[9\]\$_DFFE_PP0P_"]]
+    set answer [list [spare_instance "u_control_registers.answer_data\[8\]\$_DFFE_PP_"] \
+        [spare_instance "u_control_registers.answer_data\[9\]\$_DFFE_PP_"]]
     set total [expr {$total + [add_spare_island ingest [spare_centre [spare_unit_insts u_ingest.]] \
         [dict get $contents unit] $ingest]}]
     set total [expr {$total + [add_spare_island merge [spare_centre [spare_unit_insts u_result_merge.]] \
@@ -193,7 +193,7 @@ proc eco_prone_nets {} {
         incr engine
     }
     foreach bit {8 9} {
-        lappend pins "u_control_registers.answer_data\[$bit\]\$_DFFE_PP0P_" D
+        lappend pins "u_control_registers.answer_data\[$bit\]\$_DFFE_PP_" D
     }
     for {set bit 2} {$bit < 12} {incr bit} {
         lappend pins "u_control_registers.command_addr\[$bit\]\$_DFFE_PP0P_" Q
