@@ -9,6 +9,10 @@ export CORE_AREA := 10.08 11.34 2265.12 1738.80
 # the wider die, ahead of the region buffers
 export SCAN_ENABLE_TRUNK := sg13g2_buf_16
 
+# a wider gap between the south engines' regions, up which the BIST and APB
+# nets of the common units run to the north engines (run record 21)
+export SOUTH_REGION_GAP := 150
+
 # spare islands, so that the damping can follow as a change of the metal and
 # via masks alone
 export SPARE_CELLS := 1

@@ -477,14 +477,34 @@ foreach engine [lsort -command {apply {{a b} {
         error "engine $engine has no cells of $::env(MEMORY_UNITS)"
     }
     set need [expr {$area / $::env(ENGINE_REGION_DENSITY)}]
+    # the south gap also carries the BIST and APB nets from the common units
+    # up to the north engines
+    set gap [expr {$edge eq "south" ? $::env(SOUTH_REGION_GAP) : $::env(ENGINE_REGION_GAP)}]
     if {$side eq "west"} {
-        set limit [expr {$centre_x - $::env(ENGINE_REGION_GAP) / 2.0}]
+        set limit [expr {$centre_x - $gap / 2.0}]
         if {[dict exists $east_start $edge]} {
-            set limit [expr {[dict get $east_start $edge] - $::env(ENGINE_REGION_GAP)}]
+            set limit [expr {[dict get $east_start $edge] - $gap}]
         }
         set reach [expr {$limit - $core_left}]
     } else {
-        set limit [expr {$core_left + $::env(ENGINE_REGION_GAP)}]
+        # an east engine leaves a west engine on the same edge room for its
+        # cells at the highest region density, so that the west one is not
+        # packed beyond what the rows hold once the tree and repairs are in
+        set limit [expr {$core_left + $gap}]
+        set partner [lsearch -exact $quadrants [list west $edge]]
+        if {[dict exists $channels $partner]} {
+            set partner_need [expr {[lindex [engine_members $partner $::env(MEMORY_UNITS)] 1] / $::env(ENGINE_REGION_DENSITY_MAX)}]
+            for {set low 0.0; set high [expr {$core_right - $limit}]} {$high - $low > 1} {} {
+                set partner_width [expr {($low + $high) / 2}]
+                set box [list $core_left $bottom [expr {$core_left + $partner_width}] $top]
+                if {$partner_width * ($top - $bottom) - [blocked_area $box] >= $partner_need} {
+                    set high $partner_width
+                } else {
+                    set low $partner_width
+                }
+            }
+            set limit [expr {max($limit, $core_left + $high + $gap)}]
+        }
         set reach [expr {$core_right - $limit}]
     }
     set width $reach

@@ -51,18 +51,16 @@ if {$::env(SPARE_CELLS) && $::env(ECO_NET_LAYERS) ne ""} {
 }
 
 # global route
-# an overflow stops the stage here, before detailed routing
+# a few edges over here are left to the repair's placement and the full
+# route after it, whose overflow stops the stage before detailed routing
 file delete $reports/5_route_congestion.rpt $reports/5_route_congestion_repair.rpt
-global_route -congestion_report_file $reports/5_route_congestion.rpt -critical_nets_percentage $::env(GR_CRITICAL_NETS) -verbose
+global_route -congestion_report_file $reports/5_route_congestion.rpt -critical_nets_percentage $::env(GR_CRITICAL_NETS) -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 \
     -format full_clock_expanded -fields {cap slew fanout} > $reports/5_route_global_setup.rpt
 write_db $::env(RESULTS_DIR)/5_1_global.odb
-set congested [overflow $reports/5_route_congestion.rpt]
-if {$congested > 0} {
-    error "global route overflows on $congested gcell edges, listed in $reports/5_route_congestion.rpt"
-}
+puts "global route: [overflow $reports/5_route_congestion.rpt] gcell edges over"
 
 # repair on global-route parasitics: slew and load with a margin for the
 # sign-off's maximum RC, timing only where the routes broke it
