@@ -1,15 +1,15 @@
 This table was written by scripts/spare_reach.py from the final layout build/e4/pnr/6_final.def. Each entry is the median and the largest distance, in um along x plus y, from a cell of the unit to the nearest spare of the type; the count of spares of each type is in its heading (gate: the two-input to four-input logic gates).
 
-==============  =====  ===========  ===========  ==========  =============  ===========  ==========  ==========
-unit            cells  flop (22)    mux (172)    gate (126)  inverter (26)  buffer (53)  delay (38)  diode (62)
-==============  =====  ===========  ===========  ==========  =============  ===========  ==========  ==========
-interpolator 0  10944  1047 / 1418  1012 / 1378  690 / 1103     693 / 1109   690 / 1104  689 / 1097  685 / 1092
-interpolator 1  10872   859 / 1275   876 / 1287  699 / 1121     693 / 1110   694 / 1113  690 / 1115  687 / 1108
-interpolator 2  11168   806 / 1259   825 / 1266  660 / 1038     677 / 1042   668 / 1035  669 / 1046  672 / 1046
-interpolator 3  11052   793 / 1227   784 / 1226  686 / 1124     704 / 1135   699 / 1134  686 / 1119  699 / 1137
-correlator 0     5746    547 / 825    510 / 790   514 / 742      535 / 745    510 / 740   527 / 754   533 / 756
-correlator 1     5502    467 / 607    466 / 626   457 / 619      471 / 626    462 / 618   458 / 599   458 / 606
-correlator 2     5607    319 / 607    338 / 625   317 / 605      308 / 596    301 / 588   325 / 611   320 / 608
-correlator 3     5355    497 / 599    472 / 576   452 / 572      484 / 613    465 / 584   470 / 598   473 / 598
-ingest            500     85 / 210     96 / 218    91 / 214      105 / 244     90 / 220   101 / 227   107 / 238
-==============  =====  ===========  ===========  ==========  =============  ===========  ==========  ==========
+==============  =====  ==========  ==========  ==========  =============  ===========  ==========  ==========
+unit            cells  flop (22)   mux (172)   gate (126)  inverter (26)  buffer (53)  delay (38)  diode (62)
+==============  =====  ==========  ==========  ==========  =============  ===========  ==========  ==========
+interpolator 0  11699  909 / 1307  875 / 1279  731 / 1169     734 / 1172   729 / 1167  722 / 1160  717 / 1155
+interpolator 1  11634  812 / 1245  826 / 1257  747 / 1188     734 / 1176   738 / 1179  739 / 1180  732 / 1173
+interpolator 2  11604  765 / 1100  729 / 1082  722 / 1070     730 / 1071   728 / 1072  727 / 1076  730 / 1078
+interpolator 3  11711  722 / 1164  718 / 1161  715 / 1138     719 / 1164   722 / 1152  709 / 1151  732 / 1162
+correlator 0     6120   484 / 660   474 / 625   472 / 621      486 / 633    480 / 620   477 / 611   475 / 607
+correlator 1     6054   497 / 591   492 / 585   473 / 579      485 / 592    478 / 578   476 / 580   480 / 581
+correlator 2     6116   395 / 560   405 / 523   396 / 543      396 / 551    396 / 545   404 / 556   410 / 555
+correlator 3     6065   500 / 614   468 / 574   443 / 571      475 / 609    456 / 582   462 / 587   465 / 592
+ingest            499    86 / 211    92 / 206    84 / 200       93 / 229     87 / 214   102 / 225   103 / 232
+==============  =====  ==========  ==========  ==========  =============  ===========  ==========  ==========

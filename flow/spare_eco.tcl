@@ -370,7 +370,15 @@ set revised9 [new_net "${name}_next_9"]
 move_pin [$answer8 findITerm D] $revised8
 move_pin [$answer9 findITerm D] $revised9
 use_gate control sg13g2_nor2b_1 $anchor [list A $selected B_N $next8 Y $revised8]
-use_gate control sg13g2_a21o_1 $anchor [list A1 $selected A2 $next8 B1 $next9 X $revised9]
+# where routing covers both of the island's a21o outputs, an and2 and an
+# or2 of the same island form it
+if {[dict exists $pool "control sg13g2_a21o_1"] && [llength [dict get $pool "control sg13g2_a21o_1"]] > 0} {
+    use_gate control sg13g2_a21o_1 $anchor [list A1 $selected A2 $next8 B1 $next9 X $revised9]
+} else {
+    set carried [new_net "${name}_carry_9"]
+    use_gate control sg13g2_and2_1 $anchor [list A $selected B $next8 X $carried]
+    use_gate control sg13g2_or2_1 $anchor [list A $carried B $next9 X $revised9]
+}
 puts "identity: revision bits from the spares of island control"
 
 # spares used and left by island
