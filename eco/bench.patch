@@ -25,10 +25,10 @@
  ==============  ==============================================================
  
  Dealing turn
-@@ -152,3 +155,17 @@
-   that interpolated and reference samples arrive together fails on it in an
-   ordinary simulation, but the mutants check of the sign-off simulates the RTL
-   without assertions.
+@@ -171,3 +174,17 @@
+   `request` stays clear until then. `reset_seen` is set at the first edge
+   after the core reset is released, when the second stage still holds 0 in
+   both versions, so the core sees the same flag.
 +* `lag_update`: `last_sign` or `step_flip` without its reset. `step_flip` is
 +  loaded at every clock edge, and `last_sign` is read only by passes 2 to 4 of
 +  a window, whose first pass has loaded it, so neither reset value reaches a
@@ -45,7 +45,7 @@
 +  with a phase near half a turn tells the two apart; no case has one.
 --- a/tb/salzburg_de_tb.sv
 +++ b/tb/salzburg_de_tb.sv
-@@ -617,8 +617,8 @@
+@@ -623,8 +623,8 @@
      task automatic read_identity();
          logic [31:0] value;
          read_register(ID_ADDRESS, value);
@@ -54,9 +54,9 @@
 +        if (value[31:8] !== 24'h5DE002)
 +            fail($sformatf("ID reads %08h, expected 5de002NN", value));
          if (engines == 0) begin
+             identity = value;
              engines = value[7:0];
-             $display("ID %08h: %0d engines", value, engines);
-@@ -969,6 +969,28 @@
+@@ -976,6 +976,28 @@
          expect_status(32'h0, "after the faint case");
      endtask
  
@@ -85,7 +85,7 @@
      // abandons an APB write when preset_n falls offset_ns into its access phase, then reads ID at once after
      task automatic apb_reset_during_access(input real offset_ns);
          logic [31:0] value;
-@@ -990,7 +1012,7 @@
+@@ -997,7 +1019,7 @@
          #3.0;
          preset_n = 1'b1;
          apb_transfer(1'b0, ID_ADDRESS, 32'h0, 1'b1, value, error, ended);
@@ -94,7 +94,7 @@
              fail($sformatf("ID read in the first pclk cycle after preset_n gave %08h, apb_slverr %b", value, error));
          read_register(TAP_ADDR_ADDRESS, value);
          if (value !== previous && value !== 32'h0000_0215)
-@@ -1873,6 +1895,7 @@
+@@ -1901,6 +1923,7 @@
              "bist": watchdog_us = 2000.0;
              "apb": watchdog_us = 100.0;
              "pass": watchdog_us = 50.0;
@@ -102,7 +102,7 @@
              default: watchdog_us = 10.0;
          endcase
          $timeformat(-9, 2, " ns", 12);
-@@ -1892,6 +1915,7 @@
+@@ -1920,6 +1943,7 @@
              "bist": run_bist();
              "apb": run_apb();
              "pass": run_pass();

@@ -311,10 +311,14 @@ module salzburg_de_tb;
     end
 
     int last_beat_cycle = 0;
+    int taken_cycle = 0;
 
     always @(posedge clk) begin
-        if (sample_tvalid && sample_tready === 1'b1 && sample_tlast)
-            last_beat_cycle = cycle + 1;
+        if (sample_tvalid && sample_tready === 1'b1) begin
+            taken_cycle = cycle + 1;
+            if (sample_tlast)
+                last_beat_cycle = cycle + 1;
+        end
     end
 
     // a beat once presented is held until it is taken
@@ -614,12 +618,15 @@ module salzburg_de_tb;
         repeat (8) next_pclk();
     endtask
 
+    logic [31:0] identity = '0;
+
     task automatic read_identity();
         logic [31:0] value;
         read_register(ID_ADDRESS, value);
         if (value[31:8] !== 24'h5DE001)
             fail($sformatf("ID reads %08h, expected 5de001NN", value));
         if (engines == 0) begin
+            identity = value;
             engines = value[7:0];
             $display("ID %08h: %0d engines", value, engines);
             if (engines < 1 || engines > 5)
@@ -1083,7 +1090,7 @@ module salzburg_de_tb;
         real ended_after_ns;
         string what;
         what = $sformatf("read of %03h with a core reset %0.2f ns after its setup edge", address, offset_ns);
-        expected = {24'h5DE001, engines[7:0]};
+        expected = identity;
         access_across_reset(1'b0, address, offset_ns, low_cycles * period_ns, value, error, ended_after_ns);
         if (address != ID_ADDRESS && !error)
             fail($sformatf("%s ended without apb_slverr on an unmapped address, read data %08h", what, value));
@@ -1475,8 +1482,8 @@ module salzburg_de_tb;
     endtask
 
     // a line whose last beat is taken offset edges from E1: a tracking line after a reference line (kind 0), a
-    // tracking line cut short after a reference line (kind 1) or alone (kind 2), or a reference line cut short
-    // (kind 3)
+    // tracking line cut short after a reference line (kind 1) or alone (kind 2), a reference line cut short
+    // (kind 3), or the first beat of a tracking line that BIST entry cuts (kind 4)
     task automatic line_end_at_bist_entry(input int kind, input int length, input int offset);
         logic [31:0] lines_before;
         logic [31:0] lines_after;
@@ -1487,6 +1494,7 @@ module salzburg_de_tb;
         int first_beat;
         int first_edge;
         int waited;
+        bit held_back;
         case (kind)
             0: begin
                 what = "tracking line after a reference line";
@@ -1499,31 +1507,40 @@ module salzburg_de_tb;
                 first_beat = 0;
             end
             2: begin
-                what = $sformatf("malformed tracking line of %0d beats", length);
+                what = length == 1 ? "one-beat tracking line"
+                                   : $sformatf("malformed tracking line of %0d beats", length);
                 beats = length;
                 first_beat = 64;
             end
-            default: begin
+            3: begin
                 what = $sformatf("malformed reference line of %0d beats", length);
                 beats = length;
                 first_beat = 0;
             end
+            default: begin
+                what = "first beat of a tracking line cut by BIST entry";
+                beats = 1;
+                first_beat = 64;
+            end
         endcase
         for (int beat = 0; beat < beats; beat++)
             source_beats[beat] = case_beats[first_beat + beat];
-        source_beats[beats - 1][64] = 1'b1;
+        if (kind != 4)
+            source_beats[beats - 1][64] = 1'b1;
         read_register(LINES_ADDRESS, lines_before);
 
         // a reference line is written to every engine and can stall on their write buffers, so its last beat is
-        // held back until the buffers have drained. Other lines go at full rate to the end.
-        source_limit = kind == 3 && offset >= 0 ? beats - 1 : MAX_BEATS;
+        // held back until the buffers have drained. A lone beat is held back as well, so that it meets its edge.
+        // Other lines go at full rate to the end.
+        held_back = offset >= 0 && (kind >= 3 || beats == 1);
+        source_limit = held_back ? beats - 1 : MAX_BEATS;
         source_next = 0;
         source_end = beats;
         waited = 0;
         if (offset < 0) begin
             wait_source(2000);
             wait_cycles(-offset - 1);
-        end else if (kind == 3) begin
+        end else if (held_back) begin
             while (source_next < source_limit && waited < 2000) begin
                 next_cycle();
                 waited++;
@@ -1545,22 +1562,27 @@ module salzburg_de_tb;
         sample_blocked = 1'b1;
         blocked_reason = "from the second edge after bist_enable rose";
         wait_cycles(10);
-        if (source_next != beats || last_beat_cycle - first_edge != offset) begin
+        if (source_next != beats || taken_cycle - first_edge != offset) begin
             fail($sformatf("%s meant to end %s: %0d of %0d beats taken, the last %s", what, edge_name(offset),
-                           source_next, beats, edge_name(last_beat_cycle - first_edge)));
+                           source_next, beats, edge_name(taken_cycle - first_edge)));
             source_end = source_next;
         end
         leave_bist();
 
-        expected = kind == 0 ? lines_before + 32'h1 : lines_before + 32'h1_0000;
+        // a cut line is dropped without a count
+        case (kind)
+            0: expected = lines_before + 32'h1;
+            4: expected = lines_before;
+            default: expected = lines_before + 32'h1_0000;
+        endcase
         read_register(LINES_ADDRESS, lines_after);
         if (lines_after !== expected)
-            fail($sformatf("%s ending %s was not counted: LINES went from %08h to %08h, expected %08h", what,
-                           edge_name(offset), lines_before, lines_after, expected));
+            fail($sformatf("%s ending %s: LINES went from %08h to %08h, expected %08h", what, edge_name(offset),
+                           lines_before, lines_after, expected));
         read_register(STATUS_ADDRESS, status);
-        if (status[LINE_ERROR] !== (kind != 0))
+        if (status[LINE_ERROR] !== (kind != 0 && kind != 4))
             fail($sformatf("%s ending %s: STATUS reads %08h, line_error %0d expected", what, edge_name(offset),
-                           status, kind != 0));
+                           status, kind != 0 && kind != 4));
         write_register(STATUS_ADDRESS, 32'h6);
         load_taps();
     endtask
@@ -1700,6 +1722,12 @@ module salzburg_de_tb;
             line_end_at_bist_entry(2, 34, offset);
             for (int length = 16; length < 19; length++)
                 line_end_at_bist_entry(3, length, offset);
+        end
+
+        // a one-beat line at E1 or E2 is counted, a first beat there begins a line that is cut
+        for (int offset = 0; offset <= 1; offset++) begin
+            line_end_at_bist_entry(2, 1, offset);
+            line_end_at_bist_entry(4, 1, offset);
         end
         stream_watched_line(tag_offset, "first tracking line after lines that ended at BIST entry");
         wait_source(2000);
