@@ -59,17 +59,23 @@ Findings on the plan
      - high
      - `bist_enable` is registered and sequenced: engines stopped, window
        dropped, enables low a cycle each side, tap accesses end with
-       `apb_slverr`, exit invalidates lines and flags the taps for reload.
+       `apb_slverr` unless they complete first, exit invalidates lines and
+       flags the taps for reload.
      - `bist`: entry in mid-pass, exit, then traffic
    * - 6
      - A core reset shorter than a `pclk` period during an APB write can be
        missed by the bridge while the core performs the write late.
      - medium
      - The core reset reaches `pclk` through an asynchronously asserting
-       synchronizer; the core accepts a request only after seeing it low;
-       the core copies address and data on acceptance; the holding
-       registers have no reset.
-     - `resets`: short core reset during an APB write, then a read-back
+       synchronizer. The bridge raises `reset_seen` once it has seen the
+       reset, by which edge it has ended every access that it started
+       before and cleared its request, and after its own reset the core
+       takes no request until it has seen that flag. The core copies
+       address and data on acceptance, and the holding registers have no
+       reset.
+     - `resets`: writes of `THETA`, `GAIN` and `TAP_HI` begun at a range of
+       offsets around a core reset of three `clk` cycles, each refused one
+       followed by a read-back of the reset value
    * - 7
      - A core reset clears the pass-through valid stages and cuts a transfer
        into the B-mode processor, which is not in reset.
@@ -136,17 +142,30 @@ Cases found later
      - high
      - The core reset reaches the bridge through a reset synchronizer and
        then a `sync_cell` on `pclk`, so every bridge register sees it on one
-       edge.
-     - `resets`: short core reset during an APB write; the structure is
-       checked by the sign-off crossing check
+       edge. The core's answer fields have no reset and the core leaves
+       them alone until it has seen that the bridge saw the reset, so an
+       access that the bridge ends on the edges before it sees the reset
+       returns the answer from before the reset, and a later one ends with
+       `apb_slverr`.
+     - `resets`: reads of `ID` and of an unmapped address with the core
+       reset asserted at a range of offsets after the core has answered;
+       the structure and the answer fields' reason are checked by the
+       sign-off crossing check
    * - 14
      - BIST entry in mid-line leaves a result packet open and can block the
        result order or withdraw a stalled beat.
      - high
-     - A stalled beat is held until taken, the open line is closed with
-       closing beats (passes = 0) through `result_tlast`, then the result
-       buffers and the dealing order are cleared.
-     - `bist`: entry while results are sent, AXI4-Stream rules asserted
+     - A stalled beat is held until taken, and a beat taken at the edge at
+       which the entry acts is not shown again. The open line is closed with
+       closing beats (passes = 0) from the next window through
+       `result_tlast`, then the result buffers and the dealing order are
+       cleared. A line whose last beat is taken by that edge is counted as
+       it ended, in the tag and `LINES`, or in `STATUS.line_error`.
+     - `bist`: entry while results are sent, entry with a result taken at
+       the second edge (a middle window and window 7, with `result_tready`
+       high and after a stall), lines well-formed and malformed ending from
+       six edges before entry to the second edge; AXI4-Stream rules
+       asserted
    * - 15
      - The tail of a line cut by a core reset can be taken as a reference.
      - high
