@@ -45,6 +45,8 @@ function_lane() {
     step "ECO: patched model self-test and vectors" make eco-model
     step "ECO sign-off: design, bench, coverage, mutants" verdict_ok run signoff/salzburg_de_eco.toml --only design,bench,coverage,mutants \
         --out build/check/function_eco
+    step "survivors of the derivative's mutants proved to change no output" make mutant-proofs
+    step "survivor proof fails on a change that reaches an output" make mutant-proofs-fault
     step "derivative: design description is the base's with its define" make e4-design-check
     step "derivative: design description check fails on a lost bench run" make e4-design-check-fault
     step "derivative: sign-off lock, design, bench, coverage, mutants at four engines" \

@@ -77,3 +77,26 @@ check-docs-fault:
 	@for case in tests/cases/rst/*.rst; do \
 	    if python3 scripts/check_rst.py $$case; then echo "check_rst passed $$case"; exit 1; fi; \
 	done
+
+# survivors of the sign-off's mutants that its proof leaves undecided or that
+# show only in scan test: each is proved to change no output of the smallest
+# module that holds it, from a start of zeros, with test_mode at 0
+.PHONY: mutant-proofs mutant-proofs-fault
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
+MUTANT_CASES := tests/cases/mutants
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	python3 scripts/mutant_proof.py --top control_registers --param ENGINES=4 --patch $(MUTANT_CASES)/wait_low_acknowledge.patch \
+	    --out $(MUTANT_PROOF_DIR)/wait_low_acknowledge rtl/sync_cell.v rtl/control_registers.v
+	python3 scripts/mutant_proof.py --top bridge_side --patch $(MUTANT_CASES)/core_reset_seen_unreset.patch \
+	    --out $(MUTANT_PROOF_DIR)/core_reset_seen_unreset rtl/sync_cell.v rtl/reset_sync.v rtl/apb_bridge.v $(MUTANT_CASES)/bridge_side.v
+
+# the proof must find the change that lets the core leave WAIT_LOW early
+mutant-proofs-fault:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@if python3 scripts/mutant_proof.py --top control_registers --param ENGINES=4 --patch $(MUTANT_CASES)/wait_low_skipped.patch \
+	    --out $(MUTANT_PROOF_DIR)/wait_low_skipped rtl/sync_cell.v rtl/control_registers.v > $(MUTANT_PROOF_DIR)/fault.log 2>&1; then \
+	    cat $(MUTANT_PROOF_DIR)/fault.log; echo "the proof passed a change that reaches an output"; exit 1; fi
+	@cat $(MUTANT_PROOF_DIR)/fault.log
+	@grep -q "^MUTANT PROOF FAIL .*: the change reaches an output of control_registers" $(MUTANT_PROOF_DIR)/fault.log || \
+	    { echo "the fault was not found as a reaching change"; exit 1; }
