@@ -25,10 +25,10 @@
  ==============  ==============================================================
  
  Dealing turn
-@@ -171,3 +174,17 @@
-   `request` stays clear until then. `reset_seen` is set at the first edge
-   after the core reset is released, when the second stage still holds 0 in
-   both versions, so the core sees the same flag.
+@@ -173,6 +176,20 @@
+   both versions, so the core sees the same flag. With `test_mode` high the
+   resets bypass their synchronizers and the flag can then differ, but the
+   interface defines no function in test mode.
 +* `lag_update`: `last_sign` or `step_flip` without its reset. `step_flip` is
 +  loaded at every clock edge, and `last_sign` is read only by passes 2 to 4 of
 +  a window, whose first pass has loaded it, so neither reset value reaches a
@@ -43,6 +43,9 @@
 +  case programs a `GAIN` of 0x400 or less, so the step stays under 2^13 in
 +  size and bits 13 to 19 all equal its sign. Only a `GAIN` of 0x8000 or more
 +  with a phase near half a turn tells the two apart; no case has one.
+ 
+ `make mutant-proofs` proves that the `control_registers` and `sync_cell`
+ changes above alter no output of the smallest module that holds them, from a
 --- a/tb/salzburg_de_tb.sv
 +++ b/tb/salzburg_de_tb.sv
 @@ -623,8 +623,8 @@
