@@ -17,8 +17,8 @@ e3_gain    1380.72, 858.06   36.96 x 22.68       16    14      192.33     4    1
 e3_cordic  1790.88, 867.51   19.20 x 18.90        8     6       78.02     1     7  2 and2_1, 2 antennanp, 2 dlygate4sd3_1, 1 buf_2, 1 inv_2
 ingest     1140.48, 1712.34  52.80 x 30.24       25    23      397.35     0    25  4 mux2_1, 2 and2_1, 2 antennanp, 2 buf_2, 2 dlygate4sd3_1, 2 inv_2, 2 nand2_1, 2 nor2_1, 2 or2_1, 2 sdfrbpq_2, 2 xor2_1, 1 buf_8
 merge      987.12, 154.98    53.28 x 37.80       25    23      397.35     0    25  4 mux2_1, 2 and2_1, 2 antennanp, 2 buf_2, 2 dlygate4sd3_1, 2 inv_2, 2 nand2_1, 2 nor2_1, 2 or2_1, 2 sdfrbpq_2, 2 xor2_1, 1 buf_8
-control    1197.84, 75.60    52.32 x 37.80       41    39      560.65     9    32  6 nor2_1, 4 and2_1, 4 mux2_1, 4 nor4_1, 2 a21o_1, 2 and4_1, 2 antennanp, 2 buf_2, 2 dlygate4sd3_1, 2 inv_2, 2 nand2_1, 2 nor2b_1, 2 or2_1, 2 sdfrbpq_2, 2 xor2_1, 1 buf_8
-total                                           499   437     8155.73   149   350  172 mux2_1, 62 antennanp, 40 or4_1, 38 dlygate4sd3_1, 26 buf_2, 26 inv_2, 24 and2_1, 22 sdfrbpq_2, 19 buf_8, 18 nor2_1, 14 nand2_1, 14 xor2_1, 8 buf_16, 6 or2_1, 4 nor4_1, 2 a21o_1, 2 and4_1, 2 nor2b_1
+control    1197.84, 75.60    52.32 x 37.80       41    39      560.65    10    31  6 nor2_1, 4 and2_1, 4 mux2_1, 4 nor4_1, 2 a21o_1, 2 and4_1, 2 antennanp, 2 buf_2, 2 dlygate4sd3_1, 2 inv_2, 2 nand2_1, 2 nor2b_1, 2 or2_1, 2 sdfrbpq_2, 2 xor2_1, 1 buf_8
+total                                           499   437     8155.73   150   349  172 mux2_1, 62 antennanp, 40 or4_1, 38 dlygate4sd3_1, 26 buf_2, 26 inv_2, 24 and2_1, 22 sdfrbpq_2, 19 buf_8, 18 nor2_1, 14 nand2_1, 14 xor2_1, 8 buf_16, 6 or2_1, 4 nor4_1, 2 a21o_1, 2 and4_1, 2 nor2b_1
 =========  ================  ==============  ======  ====  ==========  ====  ====  =========================================================================================================================================================================================================
 
 The ECO layout uses these spares:
@@ -167,6 +167,7 @@ instance               type       island     net
 ``spare_e3_gain_7``    or4_1      e3_gain    ``eco_damping_3_gain_1``
 ``spare_e3_cordic_1``  and2_1     e3_cordic  ``eco_damping_3_sign``
 ``spare_control_10``   or2_1      control    ``eco_identity_next_9``
+``spare_control_19``   buf_2      control    ``eco_identity_state_2``
 ``spare_control_25``   nor4_1     control    ``eco_identity_word_low``
 ``spare_control_28``   nor4_1     control    ``eco_identity_word_middle``
 ``spare_control_31``   nor2_1     control    ``eco_identity_word_high``

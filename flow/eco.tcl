@@ -407,7 +407,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     connect_pin $successor SCD $last_sign
 
     # halved step: bit i + 1 in place of bit i; the low bits start the
-    # subtraction's carry, so their select buffer is the strongest
+    # subtraction's carry, so their select buffer is the strongest, and each
+    # multiplexer drives the wire back to the subtraction at twice the strength
     set selects {}
     foreach {group master count} {0 sg13g2_buf_8 7 1 sg13g2_buf_4 6 2 sg13g2_buf_4 6} {
         set net [new_net "${name}_select_$group"]
@@ -419,7 +420,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         foreach iterm [lindex $moved_loads $bit] {
             connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $used
         }
-        new_cell sg13g2_mux2_1 "${name}_used_mux_$bit" $anchor \
+        new_cell sg13g2_mux2_2 "${name}_used_mux_$bit" $anchor \
             [list A0 [lindex $step_nets $bit] A1 [lindex $step_nets [expr {$bit + 1}]] \
                 S [lindex $selects $bit] X $used]
         lappend touched [lindex $step_nets $bit]
@@ -437,8 +438,31 @@ set address {}
 for {set bit 2} {$bit < 12} {incr bit} {
     lappend address [pin_net [register "$control.command_addr\[$bit\]\$_DFFE_PP0P_"] Q]
 }
-set state [lmap bit {0 1 2} {pin_net [register "$control.state\[$bit\]\$_DFFE_PP0P_"] Q}]
 set name eco_identity
+
+# a register of the decode whose output is at the fanout limit hands its
+# scan-chain load to a new buffer, which drives the decode as well
+proc decode_net {net name} {
+    if {[llength [loads $net]] < $::env(ECO_MAX_FANOUT)} {
+        return $net
+    }
+    foreach iterm [loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set branch [new_net $name]
+            new_cell sg13g2_buf_1 "${name}_buffer" [centre [$iterm getInst]] [list A $net X $branch]
+            connect_pin [$iterm getInst] SCD $branch
+            puts "identity: $name takes the scan load of [$net getName]"
+            return $branch
+        }
+    }
+    error "[$net getName] is at the fanout limit and feeds no scan input"
+}
+set decoded {}
+foreach net $address bit {2 3 4 5 6 7 8 9 10 11} {
+    lappend decoded [decode_net $net "${name}_address_$bit"]
+}
+set address $decoded
+set state [lmap bit {0 1 2} {decode_net [pin_net [register "$control.state\[$bit\]\$_DFFE_PP0P_"] Q] "${name}_state_$bit"}]
 set low [new_net "${name}_word_low"]
 new_cell sg13g2_nor4_1 "${name}_word_nor_0" $anchor [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3] Y $low]
 set middle [new_net "${name}_word_middle"]
@@ -458,7 +482,8 @@ set revised9 [new_net "${name}_next_9"]
 connect_pin $answer8 D $revised8
 connect_pin $answer9 D $revised9
 new_cell sg13g2_nor2b_1 "${name}_clear_8" $anchor [list A $selected B_N $next8 Y $revised8]
-new_cell sg13g2_a21o_1 "${name}_set_9" $anchor [list A1 $selected A2 $next8 B1 $next9 X $revised9]
+incr removed_fill [clear_fill [centre $answer9] $::env(ECO_FILL_REACH)]
+new_cell sg13g2_a21o_1 "${name}_set_9" [centre $answer9] [list A1 $selected A2 $next8 B1 $next9 X $revised9]
 puts "identity: revision bits beside [$answer8 getName]"
 
 # supplies of the new cells

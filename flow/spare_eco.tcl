@@ -349,8 +349,32 @@ set address {}
 for {set bit 2} {$bit < 12} {incr bit} {
     lappend address [pin_net [register "$control.command_addr\[$bit\]\$_DFFE_PP0P_"] Q]
 }
-set state [lmap bit {0 1 2} {pin_net [register "$control.state\[$bit\]\$_DFFE_PP0P_"] Q}]
 set name eco_identity
+
+# a register of the decode whose output is at the fanout limit hands its
+# scan-chain load to a spare buffer of the island, which drives the decode
+# as well
+proc decode_net {net name} {
+    if {[llength [loads $net]] < $::env(ECO_MAX_FANOUT)} {
+        return $net
+    }
+    foreach iterm [loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set branch [new_net $name]
+            use_gate control sg13g2_buf_2 $::anchor [list A $net X $branch]
+            move_pin $iterm $branch
+            puts "identity: $name takes the scan load of [$net getName]"
+            return $branch
+        }
+    }
+    error "[$net getName] is at the fanout limit and feeds no scan input"
+}
+set decoded {}
+foreach net $address bit {2 3 4 5 6 7 8 9 10 11} {
+    lappend decoded [decode_net $net "${name}_address_$bit"]
+}
+set address $decoded
+set state [lmap bit {0 1 2} {decode_net [pin_net [register "$control.state\[$bit\]\$_DFFE_PP0P_"] Q] "${name}_state_$bit"}]
 set low [new_net "${name}_word_low"]
 use_gate control sg13g2_nor4_1 $anchor [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3] Y $low]
 set middle [new_net "${name}_word_middle"]
