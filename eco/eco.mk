@@ -66,10 +66,15 @@ ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_SCRIPT ?= flow/eco.tcl
 export ECO_MAX_FANOUT := 8
 export ECO_FILL_REACH := 40
+# flow/eco.tcl: a register of the identity decode farther than this from the
+# new cells (um) drives the decode through a buffer beside it, for which the
+# filler within the second distance of the register is taken out
+export ECO_DECODE_REACH := 40
+export ECO_DECODE_CLEAR := 5
 # clock leaves with room are searched at these distances from the new cells, in um
 export ECO_CLOCK_REACH := 60 120 240 400
 
-$(eval $(call content_stamp,eco_layout,$(PNR_SDC) flow/setup.tcl flow/extract.tcl $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_FINISH_SCRIPT) $(if $(ECO_ROUTE_SCRIPT),flow/hold_nets.py flow/spare_access.py) flow/route_checks.tcl,$(ECO_MAX_FANOUT) $(ECO_FILL_REACH) $(ECO_CLOCK_REACH) $(ROUTING_LAYER_ADJUSTMENTS) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_ROUTING_LAYERS) $(ECO_RELEASE_REACH) $(ECO_EMPTY_ISLAND)))
+$(eval $(call content_stamp,eco_layout,$(PNR_SDC) flow/setup.tcl flow/extract.tcl $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(ECO_FINISH_SCRIPT) $(if $(ECO_ROUTE_SCRIPT),flow/hold_nets.py flow/spare_access.py) flow/route_checks.tcl,$(ECO_MAX_FANOUT) $(ECO_FILL_REACH) $(ECO_CLOCK_REACH) $(ROUTING_LAYER_ADJUSTMENTS) $(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_ROUTING_LAYERS) $(ECO_RELEASE_REACH) $(ECO_EMPTY_ISLAND) $(if $(filter flow/eco.tcl,$(ECO_SCRIPT)),$(ECO_DECODE_REACH) $(ECO_DECODE_CLEAR))))
 
 $(ECO_PNR_DIR)/6_final.odb $(ECO_PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.v &: $(PNR_DIR)/6_final.odb $(call stamp,eco_layout)
 	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports

@@ -440,22 +440,42 @@ for {set bit 2} {$bit < 12} {incr bit} {
 }
 set name eco_identity
 
-# a register of the decode whose output is at the fanout limit hands its
-# scan-chain load to a new buffer, which drives the decode as well
+# each register of the decode is hundreds of micrometres from the new
+# cells: a buffer beside it drives the wire to the decode, so that the
+# register's own net keeps its wiring and its paths their delay; a register
+# whose output is at the fanout limit hands its scan-chain load to that
+# buffer as well
 proc decode_net {net name} {
-    if {[llength [loads $net]] < $::env(ECO_MAX_FANOUT)} {
+    set register [[$net getFirstOutput] getInst]
+    set far [expr {[distance $register $::anchor] > [um $::env(ECO_DECODE_REACH)]}]
+    set scan ""
+    if {[llength [loads $net]] >= $::env(ECO_MAX_FANOUT)} {
+        foreach iterm [loads $net] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                set scan $iterm
+            }
+        }
+        if {$scan eq ""} {
+            error "[$net getName] is at the fanout limit and feeds no scan input"
+        }
+    } elseif {!$far} {
         return $net
     }
-    foreach iterm [loads $net] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            set branch [new_net $name]
-            new_cell sg13g2_buf_1 "${name}_buffer" [centre [$iterm getInst]] [list A $net X $branch]
-            connect_pin [$iterm getInst] SCD $branch
-            puts "identity: $name takes the scan load of [$net getName]"
-            return $branch
-        }
+    set branch [new_net $name]
+    if {$far} {
+        set place [centre $register]
+        incr ::removed_fill [clear_fill $place $::env(ECO_DECODE_CLEAR)]
+        new_cell sg13g2_buf_2 "${name}_buffer" $place [list A $net X $branch]
+        puts [format "identity: %s buffered beside its register, %.1f um from the new cells" [$net getName] \
+            [to_um [distance $register $::anchor]]]
+    } else {
+        new_cell sg13g2_buf_1 "${name}_buffer" [centre [$scan getInst]] [list A $net X $branch]
     }
-    error "[$net getName] is at the fanout limit and feeds no scan input"
+    if {$scan ne ""} {
+        connect_pin [$scan getInst] SCD $branch
+        puts "identity: $name takes the scan load of [$net getName]"
+    }
+    return $branch
 }
 set decoded {}
 foreach net $address bit {2 3 4 5 6 7 8 9 10 11} {
