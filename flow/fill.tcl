@@ -246,6 +246,7 @@ if {$wide_nets_file ne "" || $wide_clocks} {
         }
     }
     set wide {}
+    set listed {}
     if {$wide_nets_file ne ""} {
         set file [open $wide_nets_file]
         foreach line [split [read $file] \n] {
@@ -261,6 +262,7 @@ if {$wide_nets_file ne "" || $wide_clocks} {
                 error "net $name of $wide_nets_file is not a routed net of the layout"
             }
             dict set wide $net 1
+            dict set listed $net 1
         }
         close $file
     }
@@ -301,10 +303,54 @@ if {$wide_nets_file ne "" || $wide_clocks} {
             }
         }
     }
+    set same_layer [dict size $doomed]
+    # the listed nets (not the clock tree) also lose the fill of the metal
+    # layers just below and above each wire, within the reach of its
+    # outline, since that fill lies in the wire's plate capacitance
+    set adjacent_reach [setting FILL_ADJACENT_REACH ""]
+    if {$adjacent_reach ne "" && [dict size $listed] > 0} {
+        set reach [ord::microns_to_dbu $adjacent_reach]
+        set stack {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+        foreach net [dict keys $listed] {
+            set itr [odb::dbWireShapeItr]
+            $itr begin [$net getWire]
+            while {[$itr next $shape]} {
+                if {[$shape isVia]} {
+                    continue
+                }
+                set index [lsearch -exact $stack [[$shape getTechLayer] getName]]
+                if {$index < 0} {
+                    continue
+                }
+                set box [grow [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $reach]
+                lassign $box x1 y1 x2 y2
+                foreach layer [list [lindex $stack [expr {$index - 1}]] [lindex $stack [expr {$index + 1}]]] {
+                    if {$layer eq ""} {
+                        continue
+                    }
+                    for {set ix [expr {$x1 / $bin}]} {$ix <= $x2 / $bin} {incr ix} {
+                        for {set iy [expr {$y1 / $bin}]} {$iy <= $y2 / $bin} {incr iy} {
+                            if {![dict exists $bins $layer,$ix,$iy]} {
+                                continue
+                            }
+                            foreach fill [dict get $bins $layer,$ix,$iy] {
+                                if {[overlap $box [box_of [$fill getRect]]]} {
+                                    dict set doomed $fill 1
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
     foreach fill [dict keys $doomed] {
         odb::dbFill_destroy $fill
     }
     puts "fill: [dict size $doomed] shapes taken out near [llength $names] nets ([setting FILL_WIDE_SPACE {Metal3 1.0 Metal4 3.0 Metal5 3.0}])"
+    if {$adjacent_reach ne ""} {
+        puts "fill: [expr {[dict size $doomed] - $same_layer}] of them below or above the [dict size $listed] listed nets, within $adjacent_reach um"
+    }
 }
 
 # no fill under an SRAM below Metal5

@@ -200,10 +200,14 @@ export FILL_PIN_REACH ?= 2.0
 export FILL_WIDE_NETS := $(wildcard flow/fill_nets_$(or $(VARIANT),base).txt)
 export FILL_WIDE_SPACE ?= Metal3 1.0 Metal4 3.0 Metal5 3.0
 export FILL_WIDE_CLOCKS ?= 1
+# the listed nets also keep the metal layers just below and above their
+# wires free of fill within this reach (um) of the wire: the wide space
+# alone left the base 0.0003 ns short of the bound (run record 21)
+export FILL_ADJACENT_REACH ?= 1.0
 DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: fill density density-fault
 
-$(eval $(call content_stamp,fill,flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py scripts/fill_activ.py $(FILL_WIDE_NETS),$(FILL_SIGNAL_SPACE) $(FILL_PIN_REACH) $(FILL_WIDE_SPACE) $(FILL_WIDE_CLOCKS)))
+$(eval $(call content_stamp,fill,flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py scripts/fill_activ.py $(FILL_WIDE_NETS),$(FILL_SIGNAL_SPACE) $(FILL_PIN_REACH) $(FILL_WIDE_SPACE) $(FILL_WIDE_CLOCKS) $(FILL_ADJACENT_REACH)))
 
 $(FILL_DIR)/6_fill.gds: $(call stamp,fill) $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/fill.tcl scripts/fill_rules.py scripts/fill_gds.py scripts/fill_activ.py \
     $(FILL_WIDE_NETS)
