@@ -92,6 +92,17 @@ extra-rules-check-fault: fill
 	@grep -q "^EXTRA RULES FAIL signoff/$(TOP)_extra.toml: build/pnr/fill/6_fill.gds has md5 .*, the extra rules judged 00000000000000000000000000000000" \
 	    $(EXTRA_RULES_OUT)/fault.log || { echo "the md5 mismatch is not named"; exit 1; }
 
+# the placed netlist proved equal to the RTL in two steps, as the
+# derivative's: the synthesis netlist against the RTL, then the placed
+# netlist against that netlist, register by register; the direct proof of
+# the placed netlist against the RTL took 3,930 s (run record 21), the two
+# steps 57 s (run record 22)
+.PHONY: equivalence-placed
+equivalence-placed:
+	$(MAKE) equivalence EQ_DIR=$(BUILD)/equivalence_synth
+	$(MAKE) equivalence-layout EQ_GOLDEN=$(SYNTH_NETLIST) EQ_ROUTED=$(BUILD)/pnr/3_place.v \
+	    EQ_LAYOUT_DIR=$(BUILD)/equivalence_place_synth
+
 # the release runs one after another; they compare their figures with
 # runs/signoff.csv, which whole runs of their own write (make record-runs)
 .PHONY: release-runs record-runs
@@ -111,7 +122,7 @@ SIGNOFF_JOBS ?= 2
 signoff: $(BUILD)/pnr/6_final.gds sources eco e4 e4-eco fills
 	$(if $(filter 1,$(SIGNOFF_JOBS)),$(MAKE) release-runs && $(MAKE) density-rules,$(MAKE) -j 2 release-runs density-rules DENSITY_JOBS=1)
 	$(MAKE) check-floorplan check-floorplan-fault route-checks-fault scan-shift scan-shift-fault four-state four-state-fault
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/3_place.v EQ_DIR=$(BUILD)/equivalence_place
+	$(MAKE) equivalence-placed
 	$(MAKE) equivalence-layout equivalence-layout-fault
 	$(MAKE) eco-model eco-equivalence eco-equivalence-fault eco-scan-shift compare-views compare-views-fault
 	$(MAKE) e4-check-floorplan e4-check-floorplan-fault e4-route-checks-fault e4-scan-shift e4-scan-shift-fault \

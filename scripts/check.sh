@@ -62,7 +62,7 @@ base_lane() {
     step "routed layout checks fail on broken constraints" make route-checks-fault
     step "floorplan and scan targets" make check-floorplan
     step "floorplan targets fail on a bad layout" make check-floorplan-fault
-    step "equivalence of the placed netlist with the RTL" make equivalence EQ_NETLIST=build/pnr/3_place.v EQ_DIR=build/equivalence_place
+    step "equivalence of the placed netlist with the RTL, through the synthesis netlist" make equivalence-placed THREADS="$threads"
     step "equivalence of the routed netlist with the placed netlist" make equivalence-layout
     step "equivalence of the routed netlist fails on a changed gate" make equivalence-layout-fault
     step "scan shift through every chain of the routed netlist" make scan-shift
