@@ -375,7 +375,13 @@ says what is still open.
        +0.0159 to +0.1144 ns of setup and +0.0587 to +0.0615 ns of hold in
        both modes; the sign-off's own slack check with each layout's fill
        as a grounded net gives setup +0.0159 to +0.1144 ns and hold
-       +0.0630 to +0.0771 ns
+       +0.0630 to +0.0771 ns; after the RTL mends the base and its ECO
+       revision missed the bound by 0.0003 and 0.171 ns (run record 21),
+       and since the listed nets also keep the metal layers just below and
+       above their wires free of fill within 1 um, and the ECO's decode
+       takes its inputs through buffers beside their registers, the four
+       layouts keep +0.0063 to +0.1135 ns of setup and +0.0787 ns of hold
+       or more (run record 22)
    * - F4
      - Fill up to the die's edge: the chip's router may come within 0.21
        to 0.24 um of the edge on Metal1 to Metal5 and 1.64 um on

@@ -20,7 +20,7 @@ lag update             as specified                      a step whose sign diffe
                                                          halved (specification, ECO
                                                          revision)
 results                reference vectors tests/cases     reference vectors tests/cases/eco
-cells                  107,498 (routed, without filler)  113 more logic cells, none of
+cells                  107,774 (routed, without filler)  126 more logic cells, none of
                                                          the base moved
 scan chains            16, lengths below                 chains 3, 6 and 7 two flops
                                                          longer
@@ -197,26 +197,26 @@ signal pins         no fill on Metal1 to Metal5 within 2 um of a signal pin
 ==================  ========================================================
 
 Global densities after fill, against the kit's limits (`make density` and
-its variants, run record 19):
+its variants, run record 22):
 
 ==========  ==========  ======  =======  ==========  ==========
 Layer       Limits (%)  Base    ECO      Derivative  Derivative
                                                      ECO
 ==========  ==========  ======  =======  ==========  ==========
-Activ       35 to 55    36.89   36.90    36.77       36.77
-GatPoly     15 or more  20.37   20.36    18.95       18.95
-Metal1      35 to 60    47.56   47.54    46.75       46.75
-Metal2      35 to 60    38.97   38.88    35.98       35.85
-Metal3      35 to 60    36.97   36.88    35.37       35.20
-Metal4      35 to 60    41.45   41.33    40.48       40.48
-Metal5      35 to 60    44.12   43.84    42.64       42.64
-TopMetal1   25 to 70    43.11   43.11    43.26       43.26
+Activ       35 to 55    37.01   37.02    36.60       36.60
+GatPoly     15 or more  20.35   20.34    19.18       19.18
+Metal1      35 to 60    47.58   47.55    46.98       46.98
+Metal2      35 to 60    38.99   38.89    36.33       36.17
+Metal3      35 to 60    37.20   37.09    35.86       35.69
+Metal4      35 to 60    41.27   41.16    40.36       40.36
+Metal5      35 to 60    44.51   44.27    41.91       41.91
+TopMetal1   25 to 70    42.90   42.90    43.26       43.26
 TopMetal2   25 to 70    0.00    0.00     0.00        0.00
 ==========  ==========  ======  =======  ==========  ==========
 
 Every 800 um window of the block lies within the kit's window limits
-(Activ 25% to 65%, the metals 25% to 75%); the lowest are Metal4 at 27.13%
-and Activ at 28.58%, both on the derivative and its ECO revision. A chip window that reaches across the block's edge sees the
+(Activ 25% to 65%, the metals 25% to 75%); the lowest are Metal4 at 27.21%
+and Activ at 28.24%, both on the derivative and its ECO revision. A chip window that reaches across the block's edge sees the
 block's density up to the edge band, and no fill of the block within the
 band.
 
@@ -303,29 +303,28 @@ e4-spare-map-check` holds it to them.
 .. include:: spare_map.rst
 
 The ECO revision of the derivative (`salzburg_de_e4-eco`, `ID`
-0x5DE0_0204) is the lag-step damping made from 148 of these spares by a
+0x5DE0_0204) is the lag-step damping made from 150 of these spares by a
 change of metal and vias alone: no cell is added, removed, moved or resized,
 and ports, pins, outline, clock tree, placement and grid are the
 derivative's. A layer-by-layer comparison of the two filled GDS files
-(`make e4-eco-compare-masks-fill`, run record 19) shows which masks the
+(`make e4-eco-compare-masks-fill`, run record 21) shows which masks the
 chip team remakes:
 
 =================  ============================================
 Masks              Status
 =================  ============================================
-Via1, Metal2,      changed (drawn XOR area: Metal2 3,349 um2,
-Via2, Metal3       Metal3 8,031 um2, Via1 23 um2, Via2 149 um2;
-                   fill XOR area: Metal2 6,683 um2, Metal3
-                   10,326 um2, where 1,273 and 1,351 of the
-                   derivative's fill shapes made room for the new
-                   wiring)
+Via1, Metal2,      changed (drawn XOR area: Metal2 2,626 um2,
+Via2, Metal3       Metal3 7,700 um2, Via1 23 um2, Via2 123 um2;
+                   fill XOR area: Metal2 7,902 um2, Metal3
+                   9,364 um2, where the derivative's fill shapes made
+                   room for the new wiring)
 every other layer  unchanged, fill included: the front-end layers,
                    Metal1 (the new Via1 pads lie on the cells'
                    pins), Via3, Metal4, Via4, Metal5, TopVia1 and
                    TopMetal1
 =================  ============================================
 
-The list is the one without fill (run record 15): the ECO's wiring stays on
+The list is the one without fill (`make e4-compare-masks`): the ECO's wiring stays on
 Metal2 and Metal3, and its fill is the derivative's on every other layer.
 
 The islands are sized and placed for the damping and for changes in the

@@ -293,9 +293,8 @@ core                       1972.32 x 1512.00 um
 die                        1992.48 x 1534.68 um (3,057,819 um2)
 =========================  ==================================================
 
-The RTL is frozen at commit a215d2d, and the outline
-above is the one that 60% starting utilization and the 1.3 ratio give for
-it. A later change of the RTL needs a reason from a report, a review
+The outline above is the one that 60% starting utilization and the 1.3
+ratio give for the RTL at its freeze (commit a215d2d). A later change of the RTL needs a reason from a report, a review
 finding or a failing test. The flow takes this die and its core (10.08 um
 and 11.34 um in from the die's edges, a whole number of sites and rows) as
 fixed values rather than deriving them on each run. The floorplan stage

@@ -201,8 +201,9 @@ export FILL_WIDE_NETS := $(wildcard flow/fill_nets_$(or $(VARIANT),base).txt)
 export FILL_WIDE_SPACE ?= Metal3 1.0 Metal4 3.0 Metal5 3.0
 export FILL_WIDE_CLOCKS ?= 1
 # the listed nets also keep the metal layers just below and above their
-# wires free of fill within this reach (um) of the wire: the wide space
-# alone left the base 0.0003 ns short of the bound (run record 21)
+# wires free of fill within this reach (um) of the wire, since that fill
+# lies in the wires' plate capacitance, which the wide space does not reach
+# (run record 22)
 export FILL_ADJACENT_REACH ?= 1.0
 DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: fill density density-fault

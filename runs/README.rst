@@ -54,6 +54,21 @@ Run                          Stage      WNS (ns)  TNS (ns)  hold (ns)  overflow 
 20 ECO release, filled       signoff    +0.117    0         +0.086     n/a       0    core 2,982,148
 20 e4 release, filled        signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
 20 e4 ECO release, filled    signoff    +0.132    0         +0.069     n/a       0    core 3,895,491
+21 base, new RTL, route      routed     +0.292    0         +0.071     0         0    core 2,982,148
+21 base, sign-off            signoff    +0.141    0         +0.039     0         0    core 2,982,148
+21 ECO, first sign-off       signoff    -0.103    -0.120    n/a        n/a       n/a  core 2,982,148
+21 ECO, sign-off             signoff    +0.029    0         +0.040     n/a       0    core 2,982,148
+21 e4 south gap 150, route   routed     +0.039    0         +0.070     0         0    core 3,895,491
+21 e4, sign-off              signoff    +0.040    0         +0.072     0         0    core 3,895,491
+21 e4 ECO, sign-off          signoff    +0.040    0         +0.072     n/a       0    core 3,895,491
+21 base, fill as ground net  bound      -0.0003   n/a       +0.079     n/a       n/a  core 2,982,148
+21 ECO, fill as ground net   bound      -0.171    n/a       +0.079     n/a       n/a  core 2,982,148
+21 e4, fill as ground net    bound      +0.006    n/a       +0.079     n/a       n/a  core 3,895,491
+22 ECO, decode buffers       routed     +0.170    0         +0.073     n/a       0    core 2,982,148
+22 base, fill as ground net  bound      +0.1135   n/a       +0.079     n/a       n/a  core 2,982,148
+22 ECO, fill as ground net   bound      +0.0888   n/a       +0.079     n/a       n/a  core 2,982,148
+22 base, sign-off            signoff    +0.141    0         +0.039     0         0    core 2,982,148
+22 ECO, sign-off             signoff    +0.124    0         +0.040     n/a       0    core 2,982,148
 ===========================  =========  ========  ========  =========  ========  ===  ==============
 
 Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
@@ -61,12 +76,15 @@ Records: 01_loop_trial.rst, 02_engines.rst, 03_placement.rst,
 07_power_grid.rst, 08_closure.rst, 09_eco.rst, 10_release.rst,
 11_release_1_0_1.rst, 12_derivative.rst, 13_release_1_1.rst,
 14_derivative_spares.rst, 15_derivative_eco.rst, 16_release_1_2.rst,
-17_release_1_2_1.rst, 18_fill_trial.rst, 19_fill.rst, 20_release_1_3.rst
+17_release_1_2_1.rst, 18_fill_trial.rst, 19_fill.rst, 20_release_1_3.rst,
+21_rtl_mends.rst, 22_fill_bound.rst
 (overflow in tracks over capacity). extra_rules.csv holds the kit's extra DRC rules' result on
 each filled GDS with the md5 of the file that it judged, and
 signoff_report_fill.txt the verdict lines of record 19's density, extra
 rules' and whole sign-off runs, signoff_report_release_1_3.txt the item lines
-of record 20's release and density runs.
+of record 20's release and density runs, signoff_report_rtl_mends.txt
+the item lines of record 21's whole runs, signoff_report_fill_bound.txt
+those of record 22's.
 Report excerpts: placement_timing.txt (record 05), signoff_report.txt and
 signoff_timing.txt (record 08), with
 the recorded sign-off figures in signoff.csv; signoff_report_e4.txt and
