@@ -117,6 +117,24 @@ proc distance {inst anchor} {
     return [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
 }
 
+proc is_delay {inst} {
+    return [regexp {^sg13g2_dlygate} [[$inst getMaster] getName]]
+}
+
+# the input pins that a net reaches through buffers and delay cells
+proc chain_pins {net} {
+    set pins {}
+    foreach far [loads $net] {
+        set inst [$far getInst]
+        if {[is_buffer $inst] || [is_delay $inst]} {
+            lappend pins {*}[chain_pins [pin_net $inst X]]
+        } else {
+            lappend pins [[$far getMTerm] getName]
+        }
+    }
+    return $pins
+}
+
 proc is_inverter {inst} {
     return [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]
 }
@@ -302,10 +320,11 @@ for {set engine 0} {$engine < $engines} {incr engine} {
                 continue
             }
             set inst [$iterm getInst]
-            # a hold buffer of the scan path stays on the register's output;
-            # one that also feeds logic would take the scan path along
-            if {[is_buffer $inst]} {
-                set far_pins [lmap far [loads [pin_net $inst X]] {[$far getMTerm] getName}]
+            # a hold buffer of the scan path, or a chain of them, stays on
+            # the register's output; one that also feeds logic would take the
+            # scan path along
+            if {[is_buffer $inst] || [is_delay $inst]} {
+                set far_pins [chain_pins [pin_net $inst X]]
                 if {[lsearch -exact -not $far_pins SCD] < 0} {
                     continue
                 }
