@@ -208,8 +208,8 @@ GatPoly     15 or more  20.35   20.34    19.18       19.18
 Metal1      35 to 60    47.58   47.55    46.98       46.98
 Metal2      35 to 60    38.99   38.89    36.33       36.17
 Metal3      35 to 60    37.20   37.09    35.86       35.69
-Metal4      35 to 60    41.27   41.16    40.36       40.36
-Metal5      35 to 60    44.51   44.27    41.91       41.91
+Metal4      35 to 60    41.27   41.17    40.36       40.36
+Metal5      35 to 60    44.51   44.28    41.91       41.91
 TopMetal1   25 to 70    42.90   42.90    43.26       43.26
 TopMetal2   25 to 70    0.00    0.00     0.00        0.00
 ==========  ==========  ======  =======  ==========  ==========

@@ -232,5 +232,7 @@ Not run or not met
   run record 22.
 * No release run (`--release`) has judged the new layouts, and `make
   signoff` was not run from a clean checkout.
+* The ECO revision's scan shift (`make eco-scan-shift`) was not run; run
+  record 22 finds its chain 6 cut and mends the script.
 * The derivative and its ECO revision stay open on their mutants item, as
   above.

@@ -26,14 +26,14 @@ salzburg_de-eco,die_area_um2,3.05782e+06
 salzburg_de-eco,eco_cells_changed,126
 salzburg_de-eco,excepted_endpoints,6198
 salzburg_de-eco,exceptions,20
-salzburg_de-eco,hold_slack_ns,0.039682
+salzburg_de-eco,hold_slack_ns,0.039688
 salzburg_de-eco,max_delays_ns,66.25
 salzburg_de-eco,period_ns,6.25
-salzburg_de-eco,power_mw,81.9813
+salzburg_de-eco,power_mw,81.9812
 salzburg_de-eco,setup_slack_ns,0.123628
 salzburg_de-eco,synth_cells,90806
 salzburg_de-eco,timed_endpoints,41027
-salzburg_de-eco,wire_length_um,5.79794e+06
+salzburg_de-eco,wire_length_um,5.79791e+06
 salzburg_de_e4,bench_cycles,11856
 salzburg_de_e4,bench_cycles_per_estimate,38.03
 salzburg_de_e4,bench_engines,4
