@@ -366,22 +366,17 @@ says what is still open.
      - A trial finds whether the extraction reads fill in the database;
        since it does not read the FILLS section, the fill is bounded as a
        grounded net in a scratch copy and timed at slow and fast
-       (`make fill-timing`, both modes, all four layouts), the bound
-       fails on a negative slack, and the fill-to-signal distance follows
-       from it.
-     - run records 18 and 19: with fill 0.42 um from every shape the base
-       missed setup by 0.074 ns; with wider spaces on Metal3 to Metal5
-       near the clock nets and 57 listed nets the four layouts keep
-       +0.0159 to +0.1144 ns of setup and +0.0587 to +0.0615 ns of hold in
-       both modes; the sign-off's own slack check with each layout's fill
-       as a grounded net gives setup +0.0159 to +0.1144 ns and hold
-       +0.0630 to +0.0771 ns; after the RTL mends the base and its ECO
-       revision missed the bound by 0.0003 and 0.171 ns (run record 21),
-       and since the listed nets also keep the metal layers just below and
-       above their wires free of fill within 1 um, and the ECO's decode
-       takes its inputs through buffers beside their registers, the four
-       layouts keep +0.0063 to +0.1135 ns of setup and +0.0787 ns of hold
-       or more (run record 22)
+       (`make fill-timing`, both modes, all four layouts), and the bound
+       fails on a negative slack. Fill keeps 0.42 um from every drawn
+       shape, and 1.0, 3.0 and 3.0 um on Metal3, Metal4 and Metal5 from
+       the clock nets and the listed nets (the nets of the setup paths
+       that the bound finds under 0.05 ns, `make fill-nets`); the metal
+       layers just below and above each listed net's wires are kept free
+       of fill within 1 um of the wire.
+     - run record 22 for the base and its ECO revision, run record 21 for
+       the derivative and its ECO revision, whose fill record 22 leaves
+       as it was: `func` setup +0.1135, +0.0888, +0.0063 and +0.0064 ns,
+       hold +0.0787 ns or more, `shift` met
    * - F4
      - Fill up to the die's edge: the chip's router may come within 0.21
        to 0.24 um of the edge on Metal1 to Metal5 and 1.64 um on

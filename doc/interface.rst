@@ -147,6 +147,9 @@ An access ends with `apb_slverr` = 1 and no effect when:
   the fifth rising edge of `pclk` after `rst_n` rises,
 * it accesses `TAP_LO` or `TAP_HI` while BIST is requested or active.
 
+An access that begins before the fifth rising edge of `pclk` after
+`preset_n` rises counts as beginning at that edge.
+
 A `TAP_HI` write under way when `bist_enable` rises either completes in every
 engine, or ends with `apb_slverr` after its word has been written into none,
 some or all of the tap banks, with `TAP_HI` and `TAP_ADDR` left as they

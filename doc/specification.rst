@@ -268,10 +268,12 @@ results untouched. No port accepts a transfer while the logic behind it is in
 reset: `sample_tready` and `result_tvalid` are low from the assertion of
 `rst_n` until two `clk` edges after its release, and every APB access that
 begins while the core is in reset, or before the fifth rising edge of `pclk`
-after its release, ends with `apb_slverr` and no effect. An access in flight
-at the assertion also ends with `apb_slverr`, but one that ends within three
-`pclk` cycles of the assertion may end without the error, with its read data
-from before the reset. A write is then undone by the reset. The interface
+after its release, ends with `apb_slverr` and no effect. An access that
+begins before the fifth rising edge of `pclk` after `preset_n` rises counts
+as beginning at that edge. An access in flight at the assertion also ends
+with `apb_slverr`, but one that ends within three `pclk` cycles of the
+assertion may end without the error, with its read data from before the
+reset. A write is then undone by the reset. The interface
 description gives the outcome of each reset at every port.
 
 Floorplan

@@ -49,7 +49,7 @@ reason = "held stable while the request level is high; the core copies them only
 scheme = "qualified"
 from = ["u_control_registers.answer_data", "u_control_registers.answer_error"]
 to = ["u_apb_bridge.apb_rdata", "u_apb_bridge.apb_slverr"]
-reason = "written only in DECODE, EXECUTE and TAP, before acknowledge rises, and without reset, so a core reset leaves them as they were; the bridge takes them only on the synchronized acknowledge, and the core holds them in WAIT_LOW until it has seen that the bridge saw the reset, after which the bridge no longer takes them"
+reason = "written only in DECODE, EXECUTE and TAP, no later than the edge at which acknowledge rises, and without reset, so a core reset leaves them as they were; the bridge takes them only on the synchronized acknowledge, and the core holds them in WAIT_LOW until it has seen that the bridge saw the reset, after which the bridge no longer takes them"
 
 [[crossing]]
 scheme = "reset"
